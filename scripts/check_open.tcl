@@ -37,6 +37,8 @@ if {![file readable $check_sdc]} {
 
 check_guard {
   source $::env(FLOW_TECH)
+  # the block's settings, among them the layer RC that the flow estimates with
+  source [file join [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "flow/vlsu"}] setup.tcl]
   source $tech(suppress)
   if {![info exists tech(libs,$check_corner)]} {
     error "no Liberty for corner $check_corner"

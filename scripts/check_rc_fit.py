@@ -58,6 +58,25 @@ def def_lengths(path):
     return lengths
 
 
+def global_route_lengths(path):
+    """Global-route length of every net on each layer, in um, from the wire capacitance at 1 fF/um"""
+    lengths = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[0] != "net" or not set(header[1:]) <= set(LAYERS):
+            fail(f"{path}: unparsed header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                fail(f"{path}:{number}: unparsed line")
+            if "nan" in fields[1:]:
+                continue
+            lengths[unescape(fields[0])] = {layer: float(value) / 1e-15 for layer, value in zip(header[1:], fields[1:])}
+    if not lengths:
+        fail(f"{path}: no nets")
+    return lengths
+
+
 def spef_totals(path):
     """Total capacitance (fF) and the sum of resistances (ohm) of every net in a SPEF"""
     names = {}
@@ -106,6 +125,9 @@ def main():
     parser.add_argument("--base", default="build/tech/layer_rc.tcl", help="layer RC that the fit replaces")
     parser.add_argument("--out", default="build/checks/layer_rc_fitted.tcl")
     parser.add_argument("--min-nets", type=int, default=1000, help="fewest nets that a fit may rest on")
+    parser.add_argument("--lengths", default="",
+                        help="global-route length of each net per layer (scripts/rc_fit_lengths.tcl), for the capacitance")
+    parser.add_argument("--run", default="", help="name of the run whose extraction this is, for the header")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     for path in (args.database, args.spef, args.base):
@@ -113,7 +135,7 @@ def main():
             fail(f"cannot read {path}")
 
     # DEF of the routed database
-    work = os.path.dirname(args.out) or "."
+    work = "build/checks/rc_fit"
     os.makedirs(work, exist_ok=True)
     definition = os.path.join(work, "rc_fit.def")
     script = os.path.join(work, "rc_fit_def.tcl")
@@ -127,6 +149,10 @@ def main():
     lengths = def_lengths(definition)
     caps, resistances = spef_totals(args.spef)
     nets = sorted(net for net in lengths if net in caps and sum(lengths[net].get(layer, 0.0) for layer in LAYERS) > 1.0)
+    estimated = {}
+    if args.lengths:
+        estimated = global_route_lengths(args.lengths)
+        nets = [net for net in nets if net in estimated]
     if len(nets) < args.min_nets:
         fail(f"only {len(nets)} routed nets found in both the DEF and the SPEF")
     say(f"{len(nets)} routed nets in both")
@@ -136,24 +162,59 @@ def main():
     matrix = numpy.array([[lengths[net].get(layer, 0.0) for layer in LAYERS] for net in nets])
     vias = numpy.array([[lengths[net].get("via", 0.0)] for net in nets])
     used = [i for i, layer in enumerate(LAYERS) if matrix[:, i].sum() > 0.01 * matrix.sum()]
+    # The estimate multiplies each layer's figure by the global route's length, not the detailed route's. Where
+    # global-route lengths are given, the capacitance is fitted on them, and each layer's resistance, fitted on the
+    # detailed route's lengths, is scaled by the ratio of the two lengths on that layer.
+    estimate_matrix = matrix
+    if estimated:
+        estimate_matrix = numpy.array([[estimated[net].get(layer, 0.0) for layer in LAYERS] for net in nets])
+        for index in used:
+            say(f"{LAYERS[index]}: detailed route {matrix[:, index].sum():.0f} um, "
+                f"global route {estimate_matrix[:, index].sum():.0f} um")
     fitted = {}
-    for kind, columns, values in (("capacitance", matrix[:, used], [caps[net] for net in nets]),
+    detailed = {}
+    for kind, columns, values in (("capacitance", estimate_matrix[:, used], [caps[net] for net in nets]),
                                   ("resistance", numpy.hstack([matrix[:, used], vias]),
                                    [resistances[net] / 1000.0 for net in nets])):
         solution, _, _, _ = numpy.linalg.lstsq(columns, numpy.array(values), rcond=None)
         for index, value in zip(used, solution):
             if value <= 0:
                 fail(f"{kind} of {LAYERS[index]} fitted to {value:.4g}")
+            if kind == "resistance":
+                detailed.setdefault(LAYERS[index], value)
+            if kind == "resistance" and estimated:
+                value *= matrix[:, index].sum() / estimate_matrix[:, index].sum()
             fitted.setdefault(LAYERS[index], {})[kind] = value
         residual = numpy.array(values) - columns @ solution
         say(f"{kind}: relative residual {numpy.linalg.norm(residual) / numpy.linalg.norm(values):.3f}")
+        # the residual of the nets that run mostly on one layer tells where a layer's figure fits poorly
+        totals = columns[:, :len(used)].sum(axis=1)
+        for position, index in enumerate(used):
+            mostly = columns[:, position] > 0.8 * totals
+            if mostly.sum() >= 20:
+                part = numpy.array(values)[mostly]
+                say(f"  {kind} {LAYERS[index]}: {mostly.sum()} nets mostly on it, relative residual "
+                    f"{numpy.linalg.norm(residual[mostly]) / numpy.linalg.norm(part):.3f}, estimate/extracted "
+                    f"{(part - residual[mostly]).sum() / part.sum():.3f}")
         if kind == "resistance":
             say(f"mean via resistance {1000.0 * solution[-1]:.2f} ohm")
 
-    # keep the base lines of layers not fitted, replace the others
-    lines = ["# Layer RC fitted to extraction, generated by scripts/check_rc_fit.py"]
+    # Keep the base lines of layers not fitted and replace the others. The placement estimate multiplies a Steiner
+    # length, close to the detailed route's, so its signal wire takes the extracted capacitance and the fitted
+    # resistance per um of detailed route; the clock wire takes the fitted M5, the tree's layer.
+    routed = {layer: matrix[:, LAYERS.index(layer)].sum() for layer in fitted}
+    average = {"capacitance": sum(caps[net] for net in nets) / matrix[:, used].sum(),
+               "resistance": sum(detailed[layer] * routed[layer] for layer in fitted) / sum(routed.values())}
+    source = f"the extraction of run {args.run}" if args.run else f"{args.spef}"
+    lines = [f"# Layer RC fitted to {source} ({len(nets)} routed nets): least squares of each net's",
+             "# capacitance on its length per layer " + ("in a global route of the routed database (the lengths that"
+             if estimated else "in the detailed route (the DEF)."),
+             *(["# the estimate multiplies), and of its resistance on the detailed route's lengths, vias as one more",
+                "# column, scaled on each layer by the detailed over the global route's length."] if estimated else []),
+             "# Generated by scripts/check_rc_fit.py (make own-rc-fit); the unfitted lines are the platform's."]
     for line in open(args.base):
         match = re.match(r"set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)", line)
+        wire = re.match(r"set_wire_rc -(signal|clock) ", line)
         if match and match.group(1) in fitted:
             layer = match.group(1)
             values = fitted[layer]
@@ -161,6 +222,12 @@ def main():
                 f"capacitance {float(match.group(3)):.4g} -> {values['capacitance']:.4g} fF/um")
             lines.append(f"set_layer_rc -layer {layer} -resistance {values['resistance']:.5E} "
                          f"-capacitance {values['capacitance']:.5E}")
+        elif wire and wire.group(1) == "signal":
+            lines.append(f"set_wire_rc -signal -resistance {average['resistance']:.5E} "
+                         f"-capacitance {average['capacitance']:.5E}")
+        elif wire and "M5" in fitted:
+            lines.append(f"set_wire_rc -clock -resistance {fitted['M5']['resistance']:.5E} "
+                         f"-capacitance {fitted['M5']['capacitance']:.5E}")
         elif not line.startswith("#"):
             lines.append(line.rstrip("\n"))
     with open(args.out, "w") as handle:

@@ -24,12 +24,21 @@ own-checks:
 	echo "own-checks: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-# layer RC fitted to the extraction of the final layout, for the flow to source
+# Layer RC fitted to the extraction of the final layout. The flow sources flow/vlsu/layer_rc.tcl, written so:
+#   make own-rc-fit RC_RUN=NAME RC_OUT=flow/vlsu/layer_rc.tcl
+RC_OUT ?= build/checks/layer_rc_fitted.tcl
+RC_RUN ?=
 own-rc-fit:
 	@spef="$(CHECK_SPEF)"; \
 	[ -n "$$spef" ] || spef=$$(bash -c 'CHECK_NAME=own-rc-fit; source scripts/check_env.sh; check_spef $(CHECK_FINAL_DB)'); \
 	[ -n "$$spef" ] || { echo "own-rc-fit: FAIL no extraction of $(CHECK_FINAL_DB)"; exit 1; }; \
-	scripts/check_rc_fit.py $(CHECK_FINAL_DB) "$$spef"
+	echo "own-rc-fit: global route of $(CHECK_FINAL_DB) and its length on each layer"; \
+	FLOW_TECH=build/tech/tech.tcl FLOW_LIB=flow/lib FLOW_BLOCK=flow/vlsu CHECK_NAME=rc_fit_lengths CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_TABLE=build/checks/rc_fit_lengths.tsv CHECK_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/rc_fit_lengths.tcl > build/checks/rc_fit_lengths.log 2>&1 \
+	  || { tail -5 build/checks/rc_fit_lengths.log; echo "own-rc-fit: FAIL no global-route lengths"; exit 1; }; \
+	scripts/check_rc_fit.py $(CHECK_FINAL_DB) "$$spef" --lengths build/checks/rc_fit_lengths.tsv --out $(RC_OUT) \
+	  $(if $(RC_RUN),--run $(RC_RUN))
 
 # Each check must fail on its bad input, and for the planted reason.
 own-checks-selftest:

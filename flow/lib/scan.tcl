@@ -113,7 +113,39 @@ proc flow_scan_order {flops band} {
   return $ordered
 }
 
-# stitch chains by location, write the chain list
+# Order the flops of one clock port by clock branch, then by location. Flops that share a clock net (one clock gate,
+# or the ungated clock) follow each other, in bands within the branch, and the branches follow each other in bands
+# of their centres. A shift link then crosses from one gated branch to another only where a branch ends, because
+# gated branches reach their flops tens of picoseconds apart and every such link needs hold buffers.
+proc flow_scan_order_by_branch {flops band} {
+  set branches {}
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {int(floor([ord::dbu_to_microns [expr {round($y)}]] / (4 * $band)))}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $name]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[flow_scan_order [dict get $branches [lindex $item 2]] $band]
+  }
+  flow_step "scan: [llength $flops] flops ordered in [dict size $branches] clock branches"
+  return $ordered
+}
+
+# stitch chains by clock branch and location, write the chain list
 proc flow_scan_stitch {chain_file} {
   global tech block
   set db_block [ord::get_db_block]
@@ -135,7 +167,7 @@ proc flow_scan_stitch {chain_file} {
     if {![dict exists $members $port]} {
       error "flow: no scan flop on $port"
     }
-    set flops [flow_scan_order [dict get $members $port] 10.0]
+    set flops [flow_scan_order_by_branch [dict get $members $port] 10.0]
     set total [llength $flops]
     set length [expr {int(ceil(double($total) / $count))}]
     # stitch even when too long, so that the placement goes on and the floorplan check reports the miss

@@ -255,8 +255,7 @@ if {$short} {
   flow_step "clock: WARNING the macro branch falls short of the lead"
 }
 
-# margins of the repair after the tree
-set block(clock_setup_margin) 20
+# hold margin of the repair after the tree (the setup margin is in margins.tcl)
 set block(clock_hold_margin) 10
 
 # Allow hold buffers up to 40% of the instances. The scan inputs and the input ports take about one buffer a flop,

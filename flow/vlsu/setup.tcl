@@ -34,5 +34,10 @@ set block(scan_clock_chains) {clk 15 apb_clk 1}
 # placement
 set block(place_density) 0.62
 set block(max_fanout) 24
-set block(place_setup_margin) 0
 set block(slvt_max) 0.25
+
+# setup margins of the repairs at placement, after the tree and at global route, from the losses of a run
+source [file join [file dirname [info script]] margins.tcl]
+
+# layer RC of the estimates: the platform's, fitted to this block's extraction (generated, see its header)
+set tech(layer_rc) [file normalize [file join [file dirname [info script]] layer_rc.tcl]]
