@@ -896,8 +896,12 @@ The block has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and chain 
 and ``scan_out[k]`` for chain k. No chain is longer than 600 flops, so the ``clk`` domain can hold at most 9,000 scan
 flops. At 10 ns a 600-flop chain shifts in 6 us.
 
-The flow maps flops to ``DFFHQNx1``, swaps them for ``SDFHx1`` after the floorplan and stitches the chains by location
-after global placement. ``SDFHx1`` has only an inverted output, so each flop inverts the chain, and the shift test
+The flow maps flops to ``DFFHQNx1``, swaps them for ``SDFHx1`` after the floorplan and stitches the chains after
+global placement. Flops that share a clock net, which is one clock gate's output or the ungated clock, follow each
+other in a chain, in bands across their branch, and the branches follow each other by the bands of their centres.
+Gated branches reach their flops up to about 56 ps apart at SS, and a shift link has almost no delay, so a link
+from one branch to another needs hold buffers; within a branch the leaves differ by a few picoseconds. The chains are
+then cut into 15 equal lengths on ``clk``. ``SDFHx1`` has only an inverted output, so each flop inverts the chain, and the shift test
 expects the data at ``scan_out`` inverted once per flop. The reset synchronizer flops have no scan twin with a reset,
 so they stay off the chains and are bypassed by ``scan_mode``. No chain ends on a synchronizer's first stage, which
 must feed only its second stage. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unused, because the chains
@@ -1096,6 +1100,34 @@ SS. The SDC limits clock-path slew to 80 ps and the tree is built to meet it at 
 slew at each pin of the clock tree (buffers, gates and clock pins) at each corner and mode, and ``make signoff`` fails
 where one is over.
 
+
+Estimates and stage margins
+---------------------------
+
+Every stage before detailed routing times the design on estimated wires: placement and the tree on Steiner lengths
+(``set_wire_rc``), global route on its own routes (``set_layer_rc`` for each layer). The figures per micron are
+the platform's, fitted to this block's extraction by ``make own-rc-fit`` and kept in ``flow/vlsu/layer_rc.tcl`` with
+the name of the run they came from. The fit is a least-squares one over every routed net:
+
+- capacitance: each net's extracted capacitance on its global-route length per layer. The global route of the routed
+  database is the one that the estimate multiplies. It counts about twice the detailed route's length on M2, because
+  each pin's access runs there, so a fit on the detailed route's lengths leaves M2 nets too heavy in the estimate;
+- resistance: each net's extracted resistance on its detailed-route length per layer, with the via count as one more
+  column, each layer then scaled by its detailed over its global-route length;
+- the placement estimate's signal wire: the extracted capacitance and the fitted resistance per micron of detailed
+  route over all nets; the clock wire takes M5's figures, the tree's layer.
+
+A layer's figure averages over its neighbours: a net on a sparse stretch of M6 has a quarter less coupling than the
+mean, and the estimate cannot know that. The specification's correlation target (200 worst setup paths within 5% of
+extraction) is measured by the project's own script on the final layout.
+
+Each repair runs with a setup margin for what the later stages lose. The loss of an endpoint from a stage is its slack
+at that stage less its slack after extraction of the final layout. The statistic is the worst loss over the endpoints
+that end within 50 ps of failing after extraction, rounded up to 5 ps: an endpoint that ends with more slack needed
+no margin, and repair at a later stage wins some of the loss back on the others. ``scripts/check_stage_margins.py``
+computes it from a run's stage databases and writes ``flow/vlsu/margins.tcl``; the flow reads that file. The
+specification's target, that no endpoint that meets its post-tree margin fails after extraction, is checked by the
+same script on every run.
 
 Protocol models
 ===============
