@@ -125,15 +125,16 @@ yet is listed as not covered.
      - Clock tree stage: the macro branch leads by 54.8 ps at FF and 84.7 ps at SS (run record Clock tree), and by
        62.1 and 97.7 ps on the present netlist (run head2). The sign-off hold check at FF passes at every endpoint
        of the routed database (run after commit a10bcfa). On the final layout of run full1 the macro pins lead the
-       earliest register by 59.4 ps at FF, and sign-off hold passes at FF (+1.1 ps worst, not on a macro input). A
-       report of macro inputs alone is not run.
+       earliest register by 59.4 ps at FF, and sign-off hold passes at FF (+1.1 ps worst, not on a macro input). On
+       run full2 the lead is 60.1 ps at FF and sign-off hold passes at FF (+7.1 ps worst, a scan link). A report of
+       macro inputs alone is not run.
    * - R15
      - A grid sized for 9.6 mW of macros sees about 45 mW, Liberty power plus 1.2 mW each.
      - IR drop over 3%
      - Grid designed for the sum, macro clocks gated.
      - ``signoff run --only power,ir`` on the workload, ``macro_power_mw`` and ``ir_drop_pct``.
      - Failed on run head4 (7.46% and 8.84%). After the grid rework (run record Power grid), 1.46% on ``VDD`` and
-       1.72% on ``VSS`` at 34.0 mW on the workload, run full1.
+       1.72% on ``VSS`` at 34.0 mW on the workload, run full1; the same drop at 33.7 mW, run full2.
    * - S1
      - Load into register 5 ends with a cache error, and a store of register 5 waits for a write that never comes.
        Reserved and page-crossing loads alike.
@@ -230,16 +231,17 @@ Sign-off checks
      - as above
 
    * - timing, electrical, clocks
-     - pass in both modes at SS, TT and FF: setup +12.9 ps at SS, hold +1.1 ps at FF, clock-pin slew 55.1 ps at TT
-     - run full1
+     - pass in both modes at SS, TT and FF: setup +6.2 ps at SS, hold +7.1 ps at FF, clock-pin slew 42.4 ps at TT
+     - run full2
    * - power, IR drop
-     - 34.0 mW on the workload at TT; drop 1.46% on ``VDD`` and 1.72% on ``VSS``
-     - run full1
+     - 33.7 mW on the workload at TT; drop 1.46% on ``VDD`` and 1.72% on ``VSS``
+     - run full2
    * - DRC, LVS, routing
-     - clean; the DRC deck runs on the tool's sample of 40 of 200 windows
-     - run full1
+     - clean; the DRC deck runs on the tool's sample of 40 of 200 windows, and on more samples by seed
+     - run full2
 
-The whole sign-off run of run full1 ends SIGNOFF PASS (run record Whole flow from a clean build and sign-off).
+The whole sign-off run of run full2 ends SIGNOFF PASS (run record Layer RC, stage margins, hold buffers and a second
+clean sign-off run); the project's correlation check on the same run misses on 3 of its 200 paths.
 
 Mutants that survive
 ====================

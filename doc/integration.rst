@@ -103,7 +103,7 @@ grid. ``VDD`` is fed from (9.360, 9.360) um and ``VSS`` from (6.160, 6.160) um, 
 y. These points are listed in the ``[power]`` table of the sign-off configuration. Your grid must land on the block at
 those points, or the drop figure does not apply. The drop is held to 3% of the supply on each rail within the block,
 and the chip's own drop adds to it, so the chip budget must leave that share to the block. On the final layout the
-drop is 1.46% on ``VDD`` and 1.72% on ``VSS`` at 34.0 mW (run full1), so a chip grid may take up to 1.2% of the
+drop is 1.46% on ``VDD`` and 1.72% on ``VSS`` at 33.7 mW (run full2), so a chip grid may take up to 1.2% of the
 supply on its own side.
 
 

@@ -33,3 +33,9 @@ full1,rtl 92a6e39 flow a6e644d,global_route,16,10.6,0.0,9.1,0,,7868.6,53510,afte
 full1,rtl 92a6e39 flow a6e644d,route,16,1.7,0.0,5.2,0,0,7868.6,53510,extracted; 39 min on 12 threads
 full1,rtl 92a6e39 flow a6e644d,eco,16,12.9,0.0,1.1,0,0,7882.8,53677,10 leaf nets delayed; whole block rerouted to 0 violations in 31 min
 full1,rtl 92a6e39 flow a6e644d,final,16,12.9,0.0,1.1,0,0,7882.8,53677,SIGNOFF PASS on the second whole run; IR 1.46%/1.72%; power 34.0 mW; own correlation fails on 1 of 200 paths
+full2,rtl 92a6e39 flow 617b2ea,place,16,110.1,0.0,11.2,,,6884.9,43941,margin 110 ps from full1; layer RC fitted to full1's extraction
+full2,rtl 92a6e39 flow 617b2ea,cts,16,25.9,0.0,10.0,,,7469.9,48071,setup repair to +80.3 then 2563 hold buffers (156 on scan links)
+full2,rtl 92a6e39 flow 617b2ea,global_route,16,14.4,0.0,9.9,0,,7489.0,48326,no overflow; 251 hold buffers
+full2,rtl 92a6e39 flow 617b2ea,route,16,29.8,0.0,-3.6,0,0,7489.0,48326,extracted; hold -10.8 ps at SS before the ECO; 38 min on 12 threads
+full2,rtl 92a6e39 flow 617b2ea,eco,16,21.8,0.0,2.9,0,0,7500.1,48472,132 hold buffers; whole block rerouted in 42 min
+full2,rtl 92a6e39 flow 617b2ea,final,16,6.2,0.0,7.1,0,0,7500.1,48472,SIGNOFF PASS with --record; own correlation fails on 3 of 200 paths (+5.23% worst)

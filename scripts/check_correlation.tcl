@@ -87,6 +87,7 @@ check_guard {
   set over {}
   set worst 0.0
   set sum 0.0
+  set squares 0.0
   foreach line $lines {
     if {[llength [split $line "\t"]] != 4} {
       error "unparsed line in $table: $line"
@@ -99,6 +100,7 @@ check_guard {
     set extracted [path_delay {*}[path_points $path_end]]
     set error [expr {100.0 * ($estimate - $extracted) / $extracted}]
     set sum [expr {$sum + $error}]
+    set squares [expr {$squares + $error * $error}]
     if {abs($error) > abs($worst)} {
       set worst $error
     }
@@ -110,8 +112,10 @@ check_guard {
 foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   check_say [format "  over: %+.1f%% at %s, %.1f ps estimated, %.1f ps extracted" {*}$item]
 }
-set line [format "%d paths, estimate against extraction mean %+.2f%%, worst %+.2f%%, %d over %.0f%%" \
-  [llength $lines] [expr {$sum / [llength $lines]}] $worst [llength $over] $limit]
+set mean [expr {$sum / [llength $lines]}]
+set spread [expr {sqrt(max(0.0, $squares / [llength $lines] - $mean * $mean))}]
+set line [format "%d paths, estimate against extraction mean %+.2f%%, standard deviation %.2f%%, worst %+.2f%%, %d over %.0f%%" \
+  [llength $lines] $mean $spread $worst [llength $over] $limit]
 if {[llength $over]} {
   check_fail $line
 }
