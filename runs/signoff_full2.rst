@@ -219,10 +219,12 @@ DRC windows
 
 The sign-off DRC of this die reads 40 of its 200 windows of about 9.5 um, drawn by a seed, and its report names the
 seed, not the windows. Each window it read is left as ``drc/windowN.gds`` in the run's folder, and
-``scripts/drc_windows.py`` places each clip on the 20 by 10 grid of windows by its cell shapes. The whole run's
-sample and four more runs of the DRC check alone on the final layout (``--only drc --seed 2`` to ``--seed 5``, each
-on its own ``--out``) all pass with no marker outside the rules that stock blocks break too (19,374 to 21,126 such
-markers, not judged):
+``scripts/drc_windows.py`` places each clip on the 20 by 10 grid of windows by the centre of the shapes that stay
+inside it. Its first version placed clips by cell layers alone and put a window that is mostly macro onto its
+neighbour; its guard (two clips on one window) stopped it on seed 9, and the placement was changed. The whole run's
+sample and twelve more runs of the DRC check alone on the final layout (``--only drc --seed 2`` to ``--seed 13``,
+each on its own ``--out``, 3 threads each) all pass, with no marker outside the rules that stock blocks break too
+(19,374 to 22,024 such markers, not judged):
 
 .. code-block:: text
 
@@ -230,6 +232,19 @@ markers, not judged):
    drc_windows: build/signoff/drc_seed2: 40 windows, 32 not read before, 72 of 200 read so far
    drc_windows: build/signoff/drc_seed3: 40 windows, 26 not read before, 98 of 200 read so far
    drc_windows: build/signoff/drc_seed4: 40 windows, 15 not read before, 113 of 200 read so far
-   drc_windows: build/signoff/drc_seed5: 40 windows, 12 not read before, 125 of 200 read so far
+   drc_windows: build/signoff/drc_seed5: 40 windows, 13 not read before, 126 of 200 read so far
+   drc_windows: build/signoff/drc_seed6: 40 windows, 10 not read before, 136 of 200 read so far
+   drc_windows: build/signoff/drc_seed7: 40 windows, 8 not read before, 144 of 200 read so far
+   drc_windows: build/signoff/drc_seed8: 40 windows, 3 not read before, 147 of 200 read so far
+   drc_windows: build/signoff/drc_seed9: 40 windows, 5 not read before, 152 of 200 read so far
+   drc_windows: build/signoff/drc_seed10: 40 windows, 6 not read before, 158 of 200 read so far
+   drc_windows: build/signoff/drc_seed11: 40 windows, 5 not read before, 163 of 200 read so far
+   drc_windows: build/signoff/drc_seed12: 40 windows, 1 not read before, 164 of 200 read so far
+   drc_windows: build/signoff/drc_seed13: 40 windows, 0 not read before, 164 of 200 read so far
+   drc_windows: 164 of 200 windows read, 36 unread
 
-75 windows remain unread. The seeds draw at random, so each new seed adds fewer new windows.
+The 36 unread windows (column, row from the south-west corner) lie mostly on the west and east edges and along the
+macro row: row 0: 19; row 2: 13, 19; rows 4 and 5: 0, 14, 18, 19; row 6: 0, 1, 19; row 7: 4, 9, 10, 15, 19;
+row 8: 0, 2, 4, 9, 10, 12, 15, 18, 19; row 9: 0, 1, 2, 9, 12, 15, 17, 19. The last seeds added almost nothing, so
+the draw is not uniform over the grid; the tool's documentation does not say how it draws, and more seeds were not
+run. Those windows have not been checked by the deck.

@@ -3,7 +3,7 @@
 
 The sign-off DRC of a large die reads a sample of windows and names the seed in its command line, not the windows
 in its report. Each window it read is left as drc/windowN.gds in the run's folder: this script places each such
-clip on the die's grid of windows (by the centre of its cell layers) and prints the union over the runs given.
+clip on the die's grid of windows (by the centre of the shapes that stay inside it) and prints the union over the runs given.
 It judges nothing about the rules; it only counts the windows.
 usage: scripts/drc_windows.py --die W H --grid COLS ROWS RUN_FOLDER...   (run under $PYTHON_EXE, which has klayout)
 """
@@ -19,31 +19,26 @@ except ImportError:
     print("drc_windows: FAIL the klayout module is missing (run with $PYTHON_EXE)")
     sys.exit(1)
 
-# layers of the standard cells' front end and first metal, which a clip holds only inside its window
-CELL_LAYERS = {(7, 0), (1, 0), (2, 0), (11, 0), (17, 0), (18, 0), (21, 0), (25, 0), (35, 0), (45, 0)}
-
-
 def fail(text):
     print(f"drc_windows: FAIL {text}")
     sys.exit(1)
 
 
 def window_of(path, pitch_x, pitch_y, columns, rows):
+    """The grid window of a clip: the centre of the union of its layers' extents, counting only layers whose
+    shapes stay within the window and its margin (rails, straps and macro metal run on beyond it)."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     box = None
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) not in CELL_LAYERS:
-            continue
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         found = region.bbox().to_dtype(layout.dbu)
-        if found.width() > 2 * pitch_x or found.height() > 2 * pitch_y:
+        if found.width() > 1.3 * pitch_x or found.height() > 1.3 * pitch_y:
             continue
-        box = found if box is None else box & found
+        box = found if box is None else box + found
     if box is None or box.empty():
         return None
     column = int(box.center().x // pitch_x)
@@ -68,7 +63,7 @@ def main():
         for clip in clips:
             window = window_of(clip, pitch_x, pitch_y, columns, rows)
             if window is None:
-                fail(f"{clip}: no cell shapes to place it by")
+                fail(f"{clip}: no shapes to place it by")
             placed.add(window)
         if len(placed) != len(clips):
             fail(f"{run}: {len(clips)} clips fall on only {len(placed)} windows")

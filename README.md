@@ -42,7 +42,7 @@ SRAM model are estimates. The block is flat, so its sign-off timing is flat timi
 | Macro clock lead | at least 45 ps at FF | 60.1 ps on the earliest flop | full2, own script |
 | Correlation | 200 worst paths within 5% | mean +0.41%, standard deviation 1.33%, worst +5.23%, 3 paths over (open) | full2, own script |
 | Stage margins | no endpoint meeting its margin fails | pass with margins 110, 80 and 45 ps set from full1; losses near critical 89, 48 and 33 ps | full2, own script |
-| DRC, LVS, routing | clean | clean (DRC on the tool's samples of 40 of 200 windows, see Status) | full2 |
+| DRC, LVS, routing | clean | clean (DRC on 13 samples of 40 windows, 164 of 200 read, see Status) | full2 |
 | Power | on the workload | 33.7 mW at TT (estimate) | full2, signoff power |
 
 ## Test command
@@ -94,8 +94,9 @@ Open:
   error is spread over the cells of long enable paths to the load buffer's read clock gates, where the per-layer
   figures make short nets slightly heavy; the same check passed on the routed database before the ECO (worst
   +4.92%);
-- the sign-off DRC reads a sample of 40 of the die's 200 windows; the whole run's sample and four more seeds on the
-  final layout pass and together read 125 windows, and 75 have not been read (`runs/signoff_full2.rst`);
+- the sign-off DRC reads a sample of 40 of the die's 200 windows; the whole run's sample and twelve more seeds on
+  the final layout pass and together read 164 windows; 36, mostly on the west and east edges and along the macro
+  row, have not been read, and the last seeds added almost none (`runs/signoff_full2.rst`);
 - one protocol-model fault (a drain gate that is not kept) is not found within five minutes by `make model-faults`;
 - the bench does not assert held-data stability inside the crossings, which it cannot see;
 - the flow's hold repair after the tree and at global route spends the setup margin (80 ps became +25.9 ps after the
