@@ -39,9 +39,9 @@ proc flow_report_corners {stage} {
   flow_step $line
 }
 
-# print insertion delay, spread and slew of clk at each corner
+# print insertion delay, spread and slew of the core clock at each corner
 proc flow_report_clock {stage} {
-  lassign [::clock_arrival::measure clk] name pins means
+  lassign [::clock_arrival::measure $::block(core_clock)] name pins means
   dict for {corner mean} $means {
     set low 1e9
     set high -1e9
@@ -56,7 +56,7 @@ proc flow_report_clock {stage} {
 
   # worst slew at the pins of the clock nets over both corners
   set clock_pins {}
-  foreach port {clk apb_clk} {
+  foreach port $::block(clock_ports) {
     set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
     while {[llength $frontier]} {
       set next {}

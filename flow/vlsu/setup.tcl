@@ -4,6 +4,8 @@ set block(top) vlsu
 set block(macro) fakeregfile_64x64
 
 # clocks in ps
+set block(core_clock) clk
+set block(clock_ports) {clk apb_clk}
 set block(clock_period) 1250
 set block(setup_uncertainty) 37
 
