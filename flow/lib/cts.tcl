@@ -20,7 +20,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Read the constraints again on the built tree, so that the port budgets count from the mean register arrival.
-# The scan inputs keep their hold checks with scan_en held low, so the shift paths are repaired here as well.
+# The scan inputs keep their hold checks with the scan enable held low, so the shift paths are repaired here as well.
 set ::clock_tree_built 1
 flow_read_sdc $::env(FLOW_SDC)
 flow_check_constraints

@@ -27,7 +27,7 @@ flow_report_corners global_route
 # repair what the routes moved, then route the changed nets again
 flow_step "repair timing"
 set setup_margin $block(global_route_setup_margin)
-set hold_margin 10
+set hold_margin $block(global_route_hold_margin)
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -5,7 +5,7 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/report.tcl
 set out $::env(FLOW_OUT)
 
-# read the stitched placement with scan_en free, so that its net is buffered like any other
+# read the stitched placement with the scan enable free, so that its net is buffered like any other
 read_db $out/global_place.odb
 set ::flow_scan_free 1
 flow_read_sdc $::env(FLOW_SDC)
@@ -18,16 +18,16 @@ estimate_parasitics -placement
 flow_step "repair design"
 buffer_ports -inputs -outputs -buffer_cell [lindex $tech(buffer) 0]
 
-# Repair slew, load and fanout, then legalize. The fanout limit makes the repair build a tree for scan_en, where a
-# slew repair alone strings its buffers into a chain.
+# Repair slew, load and fanout, then legalize. The fanout limit makes the repair build a tree for the scan enable,
+# where a slew repair alone strings its buffers into a chain.
 set_max_fanout $block(max_fanout) [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Hold scan_en low from here on, as the functional mode does, because these constraints would time the shift paths
-# at the core period.
-set_case_analysis 0 [get_ports scan_en]
+# Hold the scan enable low from here on, as the functional mode does, because these constraints would time the
+# shift paths at the core period.
+set_case_analysis 0 [get_ports $block(scan_enable)]
 flow_report repair_design
 
 # repair setup at SS

@@ -5,7 +5,7 @@ proc flow_scan_swap {} {
   global tech
   set block [ord::get_db_block]
   set scan_master [[ord::get_db] findMaster $tech(scan_flop)]
-  set enable [[$block findBTerm scan_en] getNet]
+  set enable [[$block findBTerm $::block(scan_enable)] getNet]
   set flops {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tech(flop)} {
@@ -193,16 +193,16 @@ proc flow_scan_stitch {chain_file} {
   }
 }
 
-# connect scan_in, the flops and scan_out of one chain
+# connect the scan input, the flops and the scan output of one chain
 proc flow_scan_link {db_block chain links} {
-  set input [$db_block findBTerm "scan_in\[$chain\]"]
-  set output [$db_block findBTerm "scan_out\[$chain\]"]
+  set input [$db_block findBTerm "$::block(scan_in)\[$chain\]"]
+  set output [$db_block findBTerm "$::block(scan_out)\[$chain\]"]
   if {$input eq "NULL" || $output eq "NULL"} {
     error "flow: no scan ports for chain $chain"
   }
   set net [$input getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $db_block "scan_in_$chain"]
+    set net [odb::dbNet_create $db_block "$::block(scan_in)_$chain"]
     $input connect $net
   }
   foreach inst $links {

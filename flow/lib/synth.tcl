@@ -3,7 +3,6 @@
 source $::env(FLOW_TECH)
 source $::env(FLOW_BLOCK)/setup.tcl
 set out $::env(FLOW_OUT)
-set depth $::env(QUEUE_DEPTH)
 
 # read the cells and macros as black boxes
 set seq_lib [lsearch -inline -glob $tech(libs,SS,L) *SEQ_LVT*]
@@ -15,8 +14,12 @@ foreach lib [concat $map_libs [list $tech(macro_lib)]] {
   yosys read_liberty -lib $lib
 }
 
-# read the RTL
-yosys read_slang --top $block(top) -G QUEUE_DEPTH=$depth {*}$::env(FLOW_RTL)
+# read the RTL, its parameters from the environment
+set parameters {}
+foreach name $block(parameters) {
+  lappend parameters -G $name=$::env($name)
+}
+yosys read_slang --top $block(top) {*}$parameters {*}$::env(FLOW_RTL)
 yosys hierarchy -check -top $block(top)
 
 # optimize flat

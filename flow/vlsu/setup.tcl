@@ -1,6 +1,7 @@
 # VLSU block settings
 
 set block(top) vlsu
+set block(parameters) {QUEUE_DEPTH}
 set block(macro) fakeregfile_64x64
 
 # clocks in ps
@@ -29,6 +30,9 @@ set block(keepout_x) 0.70
 set block(keepout_y) 0.40
 
 # scan
+set block(scan_enable) scan_en
+set block(scan_in) scan_in
+set block(scan_out) scan_out
 set block(chains) 16
 set block(chain_max) 600
 set block(scan_clock_chains) {clk 15 apb_clk 1}
@@ -40,6 +44,7 @@ set block(slvt_max) 0.25
 
 # setup margins of the repairs at placement, after the tree and at global route, from the losses of a run
 source [file join [file dirname [info script]] margins.tcl]
+set block(global_route_hold_margin) 10
 
 # layer RC of the estimates: the platform's, fitted to this block's extraction (generated, see its header)
 set tech(layer_rc) [file normalize [file join [file dirname [info script]] layer_rc.tcl]]
