@@ -5,7 +5,7 @@ Saltmarsh-VLSU specification
 Saltmarsh-VLSU is the structure load/store unit of the core's SIMD extension. It executes the interleaved structure
 loads and stores, the load-and-replicate forms and the single-lane forms. Each operation moves up to 64 bytes between
 the L1 data cache and the SIMD register file and reorders the bytes on the way. The unit is hardened as one flat block,
-``vlsu``, in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). It has about 43,000 standard cells at
+``vlsu``, in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). It has about 43,400 standard cells at
 synthesis and eight SRAM macros. Each of the SoC's eight cores carries one.
 
 Decoded operations with physical addresses come from dispatch and wait in an operation queue. A load reads one to
@@ -658,13 +658,49 @@ from the handshake in cycle 0, a two-beat load of four registers lives as follow
 An entry is held for about 13 cycles, so depth 12 cannot sustain full rate at 4 cycles of latency. Depth 16 leaves
 three entries of margin and sustains it. The workload run measures 25.60 GB/s each way at depth 16.
 
-The choice among the depths that sustain full rate was made by synthesis, as the one nearest the planned 48,000
-cells that also fits the scan chains. After the flop cuts, depths 12, 16 and 20 gave 40,865, 43,126 and 46,137 cells
-on the RTL of commit 7926bd6, about 660 cells and 125 flops an entry (the run record Queue depth at first synthesis,
-section Second count). Depth 20 comes nearest 48,000 cells but puts 9,279 flops on ``clk``, which needs chains of
-619 flops. ``QUEUE_DEPTH`` is therefore 16, with 43,126 cells, 8,890 flops and 8,768 of them on ``clk``. The entry
-cost is above the 450 cells first assumed. The planned size is corrected to about 43,000 cells, 10% under the
-48,000 first planned, and the design is neither padded nor cut to meet the old figure.
+The block was first planned at about 48,000 cells, with the depth set within 8 to 20 to come nearest that figure.
+The choice was made by synthesis among the depths that sustain full rate and fit the scan chains. The counts are
+Yosys's cells of the mapped netlist with the eight macros included. The first three rows are the run record Queue
+depth at first synthesis, section Second count, and the last is the frozen RTL in run full2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - RTL
+     - Depth
+     - Cells
+     - Flops
+     - On ``clk``
+   * - commit 7926bd6
+     - 12
+     - 40,865
+     - 8,398
+     - 8,276
+   * - commit 7926bd6
+     - 16
+     - 43,126
+     - 8,890
+     - 8,768
+   * - commit 7926bd6
+     - 20
+     - 46,137
+     - 9,401
+     - 9,279
+   * - commit 92a6e39 (frozen), run full2
+     - 16
+     - 43,415
+     - 8,890
+     - 8,768
+
+An entry costs about 660 cells and 125 flops, not the 450 cells first assumed, so no allowed depth reaches 48,000.
+Depth 20 comes nearest but needs chains of 619 flops on ``clk``, over the limit of 600, and depth 12 does not
+sustain full rate. ``QUEUE_DEPTH`` is therefore 16. The planned size is corrected to about 43,400 standard cells at
+synthesis, which is the 43,407 of the frozen RTL in run full2 (43,415 less the macros), about 10% under the 48,000
+first planned. The design is neither padded nor cut to meet the old figure. Placement and routing add port, repair,
+clock and hold buffers, and the routed block of run full2 holds 48,472 cells, 2,946 of them hold buffers (the run
+record Layer RC, stage margins, hold buffers and a second clean sign-off run). That count comes near 48,000 through
+the buffers alone and does not stand for the planned size.
 
 Buffers
 -------
@@ -1109,9 +1145,12 @@ Every stage before detailed routing times the design on estimated wires: placeme
 the platform's, fitted to this block's extraction by ``make own-rc-fit`` and kept in ``flow/vlsu/layer_rc.tcl`` with
 the name of the run they came from. The fit is a least-squares one over every routed net:
 
-- capacitance: each net's extracted capacitance on its global-route length per layer. The global route of the routed
-  database is the one that the estimate multiplies. It counts about twice the detailed route's length on M2, because
-  each pin's access runs there, so a fit on the detailed route's lengths leaves M2 nets too heavy in the estimate;
+- capacitance: each net's extracted capacitance on its global-route length per layer, with the pin count as one more
+  column. The global route of the routed database is the one that the estimate multiplies. The estimate runs a wire
+  on M2 from every pin to the centre of its global-route cell, so it counts about twice the detailed route's length
+  on M2, while the detailed route reaches most pins by a via. Without the pin column, nets of 1 to 5 um came out 25%
+  heavy and nets over 50 um 4% light. The fit gives about -0.065 fF a pin, which the estimate cannot hold as such,
+  so it is folded into M2's figure at the ratio of pins to M2 global-route length over all nets;
 - resistance: each net's extracted resistance on its detailed-route length per layer, with the via count as one more
   column, each layer then scaled by its detailed over its global-route length;
 - the placement estimate's signal wire: the extracted capacitance and the fitted resistance per micron of detailed

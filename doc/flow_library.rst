@@ -1,0 +1,260 @@
+===========================
+Saltmarsh-VLSU flow library
+===========================
+
+The block is built by a small Tcl library in ``flow/lib``, which make runs stage by stage on Yosys, OpenROAD and
+KLayout. Each stage is one script of the library. It reads the technology set-up and the block's settings, opens the
+database that the stage before it saved, and saves its own. Everything that belongs to one block sits in a folder of
+its own, ``flow/vlsu`` for this one. The library calls into that folder at fixed points (floorplan, power grid, clock
+tree, port clock and ECO) and takes its numbers from the folder's ``setup.tcl``. A stage is redone when the content of
+one of its inputs changes, because make compares a hash of every input file and setting with the last one
+(``scripts/flow_stamp.sh``).
+
+
+Starting a block
+================
+
+You start a block by copying ``flow/vlsu`` to ``flow/NAME`` and rewriting each file for your block. Keep the file
+names, because the library and the Makefile name them. Write the block's constraints by mode in ``constraints/``, list
+its RTL and top in ``design.json``, and give it a sign-off configuration in ``signoff/``.
+
+The Makefile selects the block through the environment that it exports to every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Variable
+     - Value for vlsu
+     - Use
+   * - ``FLOW_TECH``
+     - ``build/tech/tech.tcl``
+     - technology set-up generated from the kit
+   * - ``FLOW_LIB``
+     - ``flow/lib``
+     - the library
+   * - ``FLOW_BLOCK``
+     - ``flow/vlsu``
+     - the block's folder
+   * - ``FLOW_OUT``
+     - ``build/vlsu`` (``OUT``)
+     - stage databases, logs, reports and views
+   * - ``FLOW_SDC``
+     - ``constraints/vlsu_func.sdc``
+     - functional constraints, read by every stage
+   * - ``FLOW_RTL``
+     - the ``files`` of ``design.json``
+     - RTL read by synthesis
+   * - ``QUEUE_DEPTH``
+     - 16
+     - passed to the RTL as a parameter by synthesis
+
+These other places still name vlsu or its parameter and must be pointed at your block:
+
+* in the Makefile, ``SHIFT_SDC``, ``EMPTY_CELLS`` (macros that have no layout and stay empty cells in the GDS), the
+  top cell of the ``gds`` rule and the file names of the views
+* in ``scripts/checks.mk``, the default databases under ``build/vlsu`` and the ``FLOW_BLOCK`` that ``own-rc-fit``
+  sets for itself
+* in ``scripts/check_open.tcl``, which every own check reads, the name of the constraint file
+* in ``scripts/flow_tech.tcl``, the macro ``fakeregfile_64x64``, the only one that the set-up names
+* in ``flow/lib/synth.tcl``, ``QUEUE_DEPTH``, which it reads and passes to the RTL of any block
+
+Your constraints must answer three switches of the library. ``::clock_tree_built`` is set from the clock tree stage on
+and asks for propagated clocks. ``::flow_scan_free`` is set while placement repairs the design and leaves ``scan_en``
+without case analysis, so that its net is buffered. ``::flow_views`` is set when the timing models are written and
+asks for no driving cell. The constraints must also source the sign-off command's ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, because the library's clock report calls its ``::clock_arrival::measure``. A query in the
+constraints that matches nothing stops the stage.
+
+The library assumes these names of the design: the scan ports ``scan_en``, ``scan_in[k]`` and ``scan_out[k]``, the
+supply nets ``VDD`` and ``VSS``, and at least one macro. Every macro must be placed R0 or MY, and the floorplan stage
+sizes the rows that the macros cut from the height of the last macro it finds.
+
+
+The block's files
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - File
+     - Read by
+     - Must provide
+   * - ``setup.tcl``
+     - every stage, after the set-up
+     - the ``block(...)`` settings below. It sources ``margins.tcl`` and sets ``tech(layer_rc)`` to the block's
+       ``layer_rc.tcl``
+   * - ``margins.tcl``
+     - ``setup.tcl``
+     - ``block(place_setup_margin)``, ``block(clock_setup_margin)`` and ``block(global_route_setup_margin)`` in ps,
+       generated (section Layer RC and stage margins)
+   * - ``layer_rc.tcl``
+     - stages that estimate wires, own checks
+     - ``set_layer_rc`` for M1 to M9 and the vias, ``set_wire_rc`` for signal and clock, generated
+   * - ``floorplan.tcl``
+     - floorplan, after the rows and tie cells
+     - macros placed and fixed, keep-outs as blockages with the rows cut (``flow_cut_rows``), and a pin for every
+       port. ``flow/lib/pins.tcl`` gives ``flow_ports`` and ``flow_place_pins`` for placement by query
+   * - ``pdn.tcl``
+     - floorplan, after the taps
+     - global connections to ``VDD`` and ``VSS`` and the grid, ending in ``pdngen``
+   * - ``clock.tcl``
+     - clock tree stage
+     - the tree with propagated clocks, and ``block(clock_hold_margin)`` and ``block(clock_hold_buffers)`` (percent
+       of the instances) for the hold repair that follows
+   * - ``port_clock.tcl``
+     - clock tree stage
+     - ``proc delay_early_port_registers {stage}``, which returns how many clock nets it delayed. The stage legalizes
+       when that is more than 0
+   * - ``eco.tcl``
+     - ECO stage, on the extracted routed design
+     - the repair. An ECO that routes again must write ``eco.odb`` right after ``detailed_route``, before extraction
+       drops the router's patches, and set ``::eco_written``. Otherwise the library copies ``route.odb``
+
+.. list-table:: Settings that the library reads
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Setting
+     - Stage
+     - Meaning
+   * - ``block(top)``
+     - synthesis, floorplan
+     - top module
+   * - ``block(synth_flavours)``, ``block(synth_delay)``
+     - synthesis
+     - Vt flavours to map to (``L``, ``SL``, ``R``) and the delay target in ps
+   * - ``block(utilization)``, ``block(aspect)``, ``block(core_margin)``
+     - floorplan
+     - starting utilization, width over height, core inset in um
+   * - ``block(tap_distance)``, ``block(macro_halo)``, ``block(keepout_size)``
+     - floorplan
+     - in um. The keep-out size enters the tap estimate, so a block without one sets 0
+   * - ``block(chains)``, ``block(chain_max)``, ``block(scan_clock_chains)``
+     - global placement
+     - chain count, longest chain, and chains for each clock port (``{clk 15 apb_clk 1}``)
+   * - ``block(place_density)``
+     - global placement
+     - target density
+   * - ``block(max_fanout)``, ``block(place_setup_margin)``
+     - placement
+     - fanout limit of the repair, setup margin in ps
+   * - ``block(clock_setup_margin)``, ``block(clock_hold_margin)``, ``block(clock_hold_buffers)``
+     - clock tree
+     - margins of the repairs after the tree
+   * - ``block(global_route_setup_margin)``
+     - global route
+     - setup margin in ps
+   * - ``block(core_clock)``, ``block(clock_ports)``
+     - clock reports
+     - clock whose insertion delay is reported, and ports whose clock nets are walked for slew
+
+The vlsu files set more, such as ``block(macro)``, ``block(channel_min)``, ``block(keepout_x)``,
+``block(keepout_y)`` and ``block(slvt_max)``. Only the block's own scripts and the own checks read these.
+
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Target
+     - Database
+     - Work
+   * - ``tech``
+     - ``build/tech/tech.tcl``
+     - technology set-up from the kit (section Technology set-up)
+   * - ``synth``
+     - ``synth.v``, ``synth.stat``
+     - RTL read flat, flops mapped to ``DFFHQNx1``, logic mapped at SS for ``block(synth_delay)``, tie cells and
+       buffers
+   * - ``floorplan``
+     - ``floorplan.odb``
+     - core sized from the netlist with flops at scan area and taps, rows and tracks, the block's floorplan, taps,
+       the block's grid, flops swapped for ``SDFHx1``
+   * - ``global_place``
+     - ``global_place.odb``, ``scan_chains.txt``
+     - timing- and routability-driven global placement, chains stitched by clock branch and location, legalized
+   * - ``place``
+     - ``place.odb``
+     - port buffers, design repair, setup repair at SS
+   * - ``cts``
+     - ``cts.odb``
+     - the block's tree and port clock, setup repair at SS, hold repair at FF
+   * - ``global_route``
+     - ``global_route.odb``
+     - global route, repair on its estimate, changed nets routed again
+   * - ``route``
+     - ``route.odb``
+     - detailed route, with the router's violations and antennas reported
+   * - ``eco``
+     - ``eco.odb``
+     - extraction of the routed wires, then the block's ECO
+   * - ``final``
+     - ``final.odb``, ``final.def``, ``final.v``
+     - filler cells, placement and supply checks
+   * - ``gds``
+     - ``final.gds``
+     - stream from the DEF with the kit's cell layouts
+   * - ``views``
+     - ``views/``
+     - hand-off views (*Saltmarsh-VLSU integration notes*)
+   * - ``signoff``
+     - ``build/signoff``
+     - the sign-off command, then ``make own-checks``
+
+Every database is written to ``FLOW_OUT`` with the stage's log beside it, and the stage prints its ``flow:`` lines at
+the end. CI builds only to ``global_place``, so a guard that fails there (an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply) stops the landing.
+
+
+Technology set-up
+=================
+
+The set-up is generated at build time from the kit where it lies (``$FLOW_HOME/platforms/asap7``) by
+``scripts/flow_tech.tcl``, which ``make tech`` runs into ``build/tech``. It is made again when the script or the kit
+files that it reads change. It unpacks the Liberty of every Vt flavour at SS, TT and FF into ``build/tech/lib`` and
+writes ``tech.tcl`` with the paths of the LEFs and Liberty files and the cells that the library uses (site, tap, ties,
+buffer, flop and scan flop). It takes the platform's dont-use cells and routing layers and may only narrow them. It
+adds the flops without a scan twin and the latches to the dont-use list, and it stops when the kit's routing layers
+are other than the specification's M2 to M7. ``build/tech/layer_rc.tcl`` holds the platform's wire figures, with M8
+and M9 read from the extraction rules. A block starts from these figures and replaces them with its own fit.
+
+
+Layer RC and stage margins
+==========================
+
+Every stage before detailed routing times the design on estimated wires, so two sets of figures in the block's
+folder must be measured on the block itself: the layer RC in ``layer_rc.tcl`` and the setup margins of the repairs in
+``margins.tcl``. Both come from one run of your block that reached the final database, and both are measured again on
+the next run.
+
+#. Build the block to the final database once, with ``build/tech/layer_rc.tcl`` copied to ``flow/NAME/layer_rc.tcl``
+   and margins of your choice.
+#. Fit the layer RC first, because the margins are losses of the estimate and the estimate changes with the RC:
+   ``make own-rc-fit CHECK_FINAL_DB=build/NAME/final.odb RC_RUN=NAME RC_OUT=flow/NAME/layer_rc.tcl``. It extracts the
+   final database into ``build/checks`` unless ``CHECK_SPEF`` names the SPEF that sign-off wrote. It then routes the
+   database globally again (``scripts/rc_fit_lengths.tcl``), reads each net's length per layer there and in the
+   detailed route, and fits both against the extraction (``scripts/check_rc_fit.py``). A layer with less than 1% of
+   the routed length keeps the platform's figures, and the fit stops on fewer than 1,000 nets or a figure that is not
+   positive.
+#. Then compute the margins from the same run's stage databases. The script times each of them again with the layer
+   RC that is now in your folder::
+
+      scripts/check_stage_margins.py build/NAME/final.odb place=build/NAME/place.odb \
+        cts=build/NAME/cts.odb global_route=build/NAME/global_route.odb --near 50 --run NAME
+
+   It writes ``build/checks/stage_margins/stage_margins.tcl`` with the run's name in its header, and that file
+   replaces ``flow/NAME/margins.tcl``.
+#. Build the block again. The own checks of that run measure the correlation (the 200 worst setup paths within 5% of
+   extraction) and the stage-margin target (no endpoint that meets ``block(clock_setup_margin)`` after the tree fails
+   after extraction) on that run, and print its losses. Change the margins again only when the losses differ from the
+   last run's by more than the spread between runs.
+
+The statistic and the fit are defined in *Saltmarsh-VLSU specification*, section Estimates and stage margins. For
+vlsu both files come from run full1. The fit was made on its extraction, and the margins (110, 80 and 45 ps) on the
+slack tables that its own checks wrote with the platform's RC. Run full2 used them and measured losses near critical
+of 89, 48 and 33 ps (the run record Layer RC, stage margins, hold buffers and a second clean sign-off run).
