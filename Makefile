@@ -127,19 +127,70 @@ $(OUT)/final.gds: $(OUT)/final.gds.inputs
 	  -rd def_file=$(OUT)/final.def -rd top=vlsu -rd out=$@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
 	@grep "^stream:" $(OUT)/gds.log
 
-# hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing model per corner
-views: $(VIEWS)/vlsu.gds $(VIEWS)/vlsu.lef $(VIEWS)/vlsu.v $(VIEWS)/vlsu.spef $(VIEWS)/vlsu.sdc \
-       $(VIEWS)/vlsu_ss.lib $(VIEWS)/vlsu_tt.lib $(VIEWS)/vlsu_ff.lib
+# hand-off views: GDS, abstract, netlist, parasitics and constraints for each mode, a timing model for each corner
+VIEW_LOGS := $(OUT)/views_logs
+VIEW_TESTS := $(OUT)/views_tests
+VIEW_FILES := $(VIEWS)/vlsu.gds $(VIEWS)/vlsu.lef $(VIEWS)/vlsu.v $(VIEWS)/vlsu_ss.spef $(VIEWS)/vlsu_tt.spef \
+  $(VIEWS)/vlsu_ff.spef $(VIEWS)/vlsu_func.sdc $(VIEWS)/vlsu_shift.sdc $(VIEWS)/vlsu_ss.lib $(VIEWS)/vlsu_tt.lib \
+  $(VIEWS)/vlsu_ff.lib
+views: $(VIEW_FILES) $(VIEW_LOGS)/timing.pass $(VIEW_LOGS)/lef.pass
 $(VIEWS)/vlsu.gds: $(OUT)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/vlsu.lef $(VIEWS)/vlsu.v $(VIEWS)/vlsu.spef $(VIEWS)/vlsu.sdc &: $(OUT)/final.odb flow/lib/views.tcl $(FUNC_SDC)
-	@mkdir -p $(VIEWS)
-	$(OPENROAD) flow/lib/views.tcl > $(VIEWS)/views.log 2>&1 || (tail -20 $(VIEWS)/views.log; exit 1)
-	@grep "^flow:" $(VIEWS)/views.log
-$(VIEWS)/vlsu_%.lib: $(VIEWS)/vlsu.spef flow/lib/timing_model.tcl $(FUNC_SDC)
-	FLOW_MODEL_CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 || (tail -20 $(VIEWS)/model_$*.log; exit 1)
-	@grep "^flow:" $(VIEWS)/model_$*.log
+$(VIEWS)/vlsu.lef $(VIEWS)/vlsu.v $(VIEWS)/vlsu_ss.spef $(VIEWS)/vlsu_tt.spef $(VIEWS)/vlsu_ff.spef &: $(OUT)/final.odb \
+    flow/lib/views.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	FLOW_VIEWS=layout $(OPENROAD) flow/lib/views.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail -20 $(VIEW_LOGS)/layout.log; exit 1)
+	@grep "^flow:" $(VIEW_LOGS)/layout.log
+$(VIEWS)/vlsu_%.sdc: constraints/vlsu_%.sdc $(VIEWS)/vlsu_ss.spef flow/lib/views.tcl
+	FLOW_VIEWS=constraints FLOW_SDC=$< $(OPENROAD) flow/lib/views.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
+	@grep "^flow:" $(VIEW_LOGS)/sdc_$*.log
+$(VIEWS)/vlsu_%.lib: $(VIEWS)/vlsu_%.spef flow/lib/timing_model.tcl $(FUNC_SDC)
+	FLOW_MODEL_CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/model_$*.log; exit 1)
+	@grep "^flow:" $(VIEW_LOGS)/model_$*.log
+
+# port timing of each model against the flat netlist, and the abstract against the pin plan
+$(VIEW_LOGS)/timing.pass: $(VIEW_FILES) scripts/check_views_timing.sh scripts/check_views_timing.tcl
+	CHECK_OUT=$(VIEW_LOGS) CHECK_THREADS=$(THREADS) scripts/check_views_timing.sh $(VIEWS)
+	@touch $@
+$(VIEW_LOGS)/lef.pass: $(VIEWS)/vlsu.lef $(OUT)/final.def scripts/check_lef.tcl
+	CHECK_LEF=$(VIEWS)/vlsu.lef CHECK_DEF=$(OUT)/final.def $(OPENROAD) scripts/check_lef.tcl > $(VIEW_LOGS)/lef.log 2>&1; \
+	  status=$$?; grep "^check_lef: " $(VIEW_LOGS)/lef.log; [ $$status -eq 0 ] && grep -q "^check_lef: PASS$$" $(VIEW_LOGS)/lef.log
+	@touch $@
+
+# the view checks must fail on a model written with the port drivers and on a pin moved to the south edge
+.PHONY: test-views test-views-timing test-views-lef
+test-views: test-views-timing test-views-lef
+test-views-timing: $(VIEW_FILES)
+	@rm -rf $(VIEW_TESTS)/driven
+	@mkdir -p $(VIEW_TESTS)/driven/views
+	@ln -s $(abspath $(OUT)/final.odb) $(VIEW_TESTS)/driven/final.odb
+	@ln -s $(abspath $(VIEWS)/vlsu_ss.spef) $(VIEW_TESTS)/driven/views/vlsu_ss.spef
+	FLOW_OUT=$(VIEW_TESTS)/driven FLOW_SDC=tests/cases/vlsu_func_driven.sdc FLOW_MODEL_CORNER=ss $(OPENROAD) \
+	  flow/lib/timing_model.tcl > $(VIEW_TESTS)/driven/model.log 2>&1 || (tail -20 $(VIEW_TESTS)/driven/model.log; exit 1)
+	@log=$(VIEW_TESTS)/driven/check.log; \
+	if CHECK_OUT=$(VIEW_TESTS)/driven CHECK_CORNERS=ss CHECK_THREADS=$(THREADS) \
+	     scripts/check_views_timing.sh $(VIEWS) $(VIEW_TESTS)/driven/views > $$log 2>&1; then \
+	  echo "test-views-timing: the model with port drivers passed the check"; exit 1; \
+	elif grep -q "over: .*/\(setup\|hold\|max\)/" $$log; then \
+	  echo "test-views-timing: caught: $$(grep '^check_views_timing: FAIL ss:' $$log)"; \
+	  grep "over: " $$log | head -3; \
+	else \
+	  echo "test-views-timing: failed without the planted fault, see $$log"; tail -3 $$log; exit 1; \
+	fi
+test-views-lef: $(VIEWS)/vlsu.lef $(OUT)/final.def
+	@mkdir -p $(VIEW_TESTS)
+	tclsh tests/cases/lef_pin_moved.tcl $(VIEWS)/vlsu.lef $(VIEW_TESTS)/vlsu_pin_moved.lef
+	@log=$(VIEW_TESTS)/lef.log; \
+	if CHECK_LEF=$(VIEW_TESTS)/vlsu_pin_moved.lef CHECK_DEF=$(OUT)/final.def $(OPENROAD) scripts/check_lef.tcl > $$log 2>&1; then \
+	  echo "test-views-lef: the moved pin passed the check"; exit 1; \
+	elif grep -q "misplaced: dc_rresp_data\[0\] on south" $$log; then \
+	  echo "test-views-lef: caught: $$(grep 'misplaced: ' $$log | head -1)"; \
+	else \
+	  echo "test-views-lef: failed without the planted fault, see $$log"; tail -3 $$log; exit 1; \
+	fi
 
 # layout picture for the README
 image: runs/vlsu_layout.png
