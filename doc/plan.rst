@@ -1175,7 +1175,7 @@ The ordering rules and the replay of requests across a core reset are model-chec
 ``model/``. You run them with ``make model`` (or ``make -C model``), and the seeded faults with ``make -C model
 faults``. Both run outside CI on rumur with two threads, and a run that passes five minutes fails. Each model is sized
 at the smallest point at which requests collide: two beat addresses (lines), three queue entries and two slots in each
-beat buffer.
+beat buffer. Two runs take a third store slot, for the reason given below.
 
 The message model holds the messages between the unit, the cache and the register file. These are read requests with
 their slot ids, responses in any order, write beats, a load's register write, a store's register reads, and the core
@@ -1199,7 +1199,9 @@ Counts are unbounded in the ``pipeline`` run. The ``pipeline_wrap`` run wraps th
 differences over half that range as the RTL does at 7 bits, and stops dispatch while the stores-accepted count is 3 or
 more ahead of the oldest store address queue entry. That is 3/8 of the range, the scale of 48 at 128. In both runs
 each family of counts is turned by a common amount every cycle, which keeps every comparison, so that equal histories
-give one state.
+give one state. The ``pipeline_wrap_store_slots3`` run adds a third store slot, because the kept drain condition only
+matters for a store that has finished, has its condition true and still waits in the buffer while loads pass it. With
+two slots every buffered beat fits in the drain register and the output queue, so no store waits there.
 
 Results
 -------
@@ -1215,24 +1217,33 @@ Results
      - Result
    * - ``messages``
      - 537,417
-     - 7 s
+     - 10 s
      - Three registers. No counts, since order is exact by position.
      - Pass, every cover hit
    * - ``pipeline``
      - 1,208,632
-     - 52 s
+     - 84 s
      - Two registers. No dispatch stop, because unbounded counts never wrap.
      - Pass, every cover hit
    * - ``pipeline_slots3``
      - 1,982,412
-     - 105 s
+     - 158 s
      - Three load slots, so the ring wraps inside a load.
      - Pass, every cover hit
    * - ``pipeline_wrap``
      - 1,566,400
-     - 61 s
+     - 99 s
      - 3-bit counts with the dispatch stop and kept drain condition.
      - Pass, every cover hit
+   * - ``pipeline_wrap_store_slots3``
+     - 3,450,336
+     - 201 s
+     - As ``pipeline_wrap``, with three store slots.
+     - Pass, every cover hit
+
+The states and times are from one run of ``make model`` with two threads. Earlier runs of the first four took 7, 52,
+105 and 61 seconds for the same state counts, so the time depends on the load of the machine. The new run has the
+least margin, about a third of the limit.
 
 The models leave the following out:
 
@@ -1248,9 +1259,8 @@ The models leave the following out:
 Seeded faults
 -------------
 
-Each fault takes out one rule, and the run passes when rumur reports the expected counterexample. Every run but the
-last finds it within 35 seconds and 840,000 states. The last one fails, so the kept drain condition rests on the
-testbench alone.
+Each fault takes out one rule, and the run passes when rumur reports the expected counterexample. In one run of
+``make -C model faults`` with two threads, every fault was found within 55 seconds and 1.5 million states.
 
 .. list-table::
    :header-rows: 1
@@ -1302,8 +1312,22 @@ testbench alone.
      - No dispatch stop for the store span, 3-bit counts.
      - load reads a line other than as its newest older store left it
    * - ``pipeline_wrap_fault9``
-     - The drain condition of a store address queue entry is not kept once true, 3-bit counts.
-     - none within five minutes (7.3 million states, 0.4 million still queued), a listed miss
+     - The drain condition of a store address queue entry is not kept once true, 3-bit counts, three store slots, one
+       register.
+     - deadlock
+
+The counterexample of ``pipeline_wrap_fault9`` takes 16 cycles before the closing phase. The cache holds ``dc_wreq_ready`` low while a one-beat
+and a two-beat store to line 0 finish. The second beat of the two-beat store then waits in the buffer behind the full
+output queue, with its drain condition true. Four reserved loads advance the loads-requested count by half its range,
+so the condition, taken again, reads false, and the store never drains once the cache takes the other beats. The case
+needs the third store slot. At two slots the same fault with one register explores all 2,143,928 states and finds no
+deadlock, only a cover not hit, which is why the run at the model's usual size could not find it.
+
+The fault run is cut to one register to stay inside five minutes. With two registers a trial run with two threads found
+the deadlock only after 8.4 million states and 457 seconds. The cut leaves out everything that needs two registers.
+With one, every store depends on every older load through its wait bit, so no load's write is held for an older
+store's reads and no drain is held for older loads' requests. Every trace of the cut run is also a trace of
+``pipeline_wrap_store_slots3``, which keeps both registers and passes with every cover hit.
 
 Count wrap
 ----------

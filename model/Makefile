@@ -18,7 +18,12 @@ SET_pipeline_slots3 = LOAD_SLOTS=3
 SOURCE_pipeline_wrap = vlsu_pipeline.m
 SET_pipeline_wrap = COUNTER_MODULUS=8
 
-MODELS = messages pipeline pipeline_slots3 pipeline_wrap
+# A third store slot lets a finished store wait with its drain condition true behind a full output queue while
+# loads pass it, which is the case the kept condition is for. With two slots every buffered beat fits in the queue.
+SOURCE_pipeline_wrap_store_slots3 = vlsu_pipeline.m
+SET_pipeline_wrap_store_slots3 = COUNTER_MODULUS=8 STORE_SLOTS=3
+
+MODELS = messages pipeline pipeline_slots3 pipeline_wrap pipeline_wrap_store_slots3
 
 # Seeded faults and the report that shows each was found
 FAULTS = \
@@ -40,7 +45,8 @@ SET_pipeline_fault5 = FAULT=5
 SET_pipeline_fault6 = FAULT=6 LOAD_SLOTS=3
 SET_pipeline_fault7 = FAULT=7
 SET_pipeline_wrap_fault8 = FAULT=8 COUNTER_MODULUS=8
-SET_pipeline_wrap_fault9 = FAULT=9 COUNTER_MODULUS=8
+# One register keeps this run inside the time limit. Each of its traces is also one of pipeline_wrap_store_slots3.
+SET_pipeline_wrap_fault9 = FAULT=9 COUNTER_MODULUS=8 STORE_SLOTS=3 REGS=1
 FOUND_messages_fault1 = does not await it|id still outstanding
 FOUND_messages_fault2 = store reads a register other than
 FOUND_messages_fault3 = newest older
