@@ -188,15 +188,16 @@ yet is listed as not covered.
      - Pass, runs ``reset_sweep`` and ``record_sweep``: each reset alone and both at 40 ns, in each of 72 consecutive
        ``clk`` cycles from a ``CONFIG`` write and in each of 64 from an error completion. The configuration is checked through ``CONFIG`` and the exact read limit that follows, and a record must be
        whole or absent, with the next record passing. The sign-off crossings check passes with the held data as
-       qualified crossings (commit a10bcfa). The testbench binds an assertion to the receiving end of each handshake.
+       qualified crossings (commit a10bcfa). ``scripts/held_check.sh`` (in CI) builds the bench with a checker bound
+       to the receiving end of each handshake, since the sign-off bench may not reach inside the design.
        From the first receiver edge that samples the request until the acknowledge rises, the held data must not
        change. It passes in all 12 runs, over 556 configuration transfers in ``reset_sweep`` and 347 error records
        in ``record_sweep``. With the sender patched to reload its held data on every send
-       (``tests/cases/held_data_reload.patch``), it fails runs ``forms``, ``errors`` and the three ``random`` runs on
-       the error records, and nothing else in the bench fails. The core takes a configuration within three ``clk``
+       (``tests/cases/held_data_reload.patch``), it fails six runs (``forms``, ``errors``, ``reset`` and the three
+       ``random`` runs) on the error records, while the bench's own checks pass all runs. The core takes a configuration within three ``clk``
        edges, before the next ``apb_clk`` edge, so at 800 MHz the assertion cannot fail on that handshake. Run
-       ``apb`` at a ``clk`` period of 50 ns fails on it with the same patch. Gate simulation and mutants run on
-       flattened netlists, where the assertion has no module to bind to.
+       ``apb`` at a ``clk`` period of 50 ns fails on it with the same patch. The sign-off faults check plants the
+       patch and expects the check to fail. Gate simulation and mutants run without the checker.
 
 
 Further bench cases

@@ -38,6 +38,8 @@ mkdir -p build/ci
 step lock_design_bench_mutants_coverage signoff_step build/signoff/ci-function --only lock,design,bench,mutants,coverage
 step xcheck scripts/xcheck.sh
 step xcheck_selftest scripts/xcheck_selftest.sh
+step held_check env CHECK_THREADS="$THREADS" scripts/held_check.sh
+step held_check_selftest env CHECK_THREADS="$THREADS" scripts/held_check_selftest.sh
 step flow_to_global_place make ci-flow THREADS="$THREADS"
 step floorplan_check_selftest make test-checks THREADS="$THREADS"
 step flow_guards make test-flow-guards THREADS="$THREADS"

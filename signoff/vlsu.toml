@@ -88,7 +88,9 @@ what = "unread_input"
 names = ["apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the register block ignores the protection type; only CONFIG bits 5:0 (byte 0) and the STATUS clear bits 9:8 (byte 1) are writable, so the other write data bits and strobes of bytes 2 and 3 have nothing to write"
 
-# The bench must catch held data that changes while a request waits for its acknowledge.
+# The held-data check, which binds into the design and so stands outside the bench, must catch held data that
+# changes while a request waits for its acknowledge.
 [[fault]]
 patch = "tests/cases/held_data_reload.patch"
-fails = "bench"
+command = "scripts/held_check.sh"
+says = "held data changed"
