@@ -114,9 +114,15 @@ $(OUT)/eco.odb: $(OUT)/eco.inputs
 final: $(OUT)/final.odb
 $(OUT)/final.inputs: $(OUT)/eco.odb FORCE
 	@$(STAMP) $@ "" $(OUT)/eco.odb $(LIB_COMMON) flow/lib/final.tcl
+# A try that ends with exit 3 named a net whose pin lost its access points, and the next try routes it too.
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/final.inputs
-	$(OPENROAD) flow/lib/final.tcl > $(OUT)/final.log 2>&1 || (tail -20 $(OUT)/final.log; exit 1)
-	@grep "^flow:" $(OUT)/final.log
+	@rm -f $(OUT)/reports/final_retry_nets.txt
+	@for attempt in 1 2 3 4 5 6; do \
+	  $(OPENROAD) flow/lib/final.tcl > $(OUT)/final.log 2>&1; status=$$?; \
+	  grep "^flow:" $(OUT)/final.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(OUT)/final.log; exit 1; }
 
 # GDS with the platform's layer map
 gds: $(OUT)/final.gds

@@ -57,7 +57,6 @@ These other places still name vlsu or its parameter and must be pointed at your 
   sets for itself
 * in ``scripts/check_open.tcl``, which every own check reads, the name of the constraint file
 * in ``scripts/flow_tech.tcl``, the macro ``fakeregfile_64x64``, the only one that the set-up names
-* in ``flow/lib/synth.tcl``, ``QUEUE_DEPTH``, which it reads and passes to the RTL of any block
 
 Your constraints must answer three switches of the library. ``::clock_tree_built`` is set from the clock tree stage on
 and asks for propagated clocks. ``::flow_scan_free`` is set while placement repairs the design and leaves ``scan_en``
@@ -66,8 +65,8 @@ asks for no driving cell. The constraints must also source the sign-off command'
 ``at_mean_arrival``, because the library's clock report calls its ``::clock_arrival::measure``. A query in the
 constraints that matches nothing stops the stage.
 
-The library assumes these names of the design: the scan ports ``scan_en``, ``scan_in[k]`` and ``scan_out[k]``, the
-supply nets ``VDD`` and ``VSS``, and at least one macro. Every macro must be placed R0 or MY, and the floorplan stage
+The library assumes the kit's supply nets ``VDD`` and ``VSS`` and at least one macro. The scan ports and the RTL
+parameters are named in ``setup.tcl``. Every macro must be placed R0 or MY, and the floorplan stage
 sizes the rows that the macros cut from the height of the last macro it finds.
 
 
@@ -120,8 +119,11 @@ The block's files
      - Stage
      - Meaning
    * - ``block(top)``
-     - synthesis, floorplan
-     - top module
+     - synthesis, floorplan, views
+     - top module, and the name of the views
+   * - ``block(parameters)``
+     - synthesis
+     - RTL parameters, each taken from the environment variable of that name (``QUEUE_DEPTH``)
    * - ``block(synth_flavours)``, ``block(synth_delay)``
      - synthesis
      - Vt flavours to map to (``L``, ``SL``, ``R``) and the delay target in ps
@@ -134,6 +136,9 @@ The block's files
    * - ``block(chains)``, ``block(chain_max)``, ``block(scan_clock_chains)``
      - global placement
      - chain count, longest chain, and chains for each clock port (``{clk 15 apb_clk 1}``)
+   * - ``block(scan_enable)``, ``block(scan_in)``, ``block(scan_out)``
+     - floorplan to placement
+     - scan enable port, and the bus names of the chains' inputs and outputs
    * - ``block(place_density)``
      - global placement
      - target density
@@ -143,9 +148,9 @@ The block's files
    * - ``block(clock_setup_margin)``, ``block(clock_hold_margin)``, ``block(clock_hold_buffers)``
      - clock tree
      - margins of the repairs after the tree
-   * - ``block(global_route_setup_margin)``
+   * - ``block(global_route_setup_margin)``, ``block(global_route_hold_margin)``
      - global route
-     - setup margin in ps
+     - setup and hold margins in ps
    * - ``block(core_clock)``, ``block(clock_ports)``
      - clock reports
      - clock whose insertion delay is reported, and ports whose clock nets are walked for slew
@@ -195,7 +200,7 @@ Stages
      - extraction of the routed wires, then the block's ECO
    * - ``final``
      - ``final.odb``, ``final.def``, ``final.v``
-     - filler cells, placement and supply checks
+     - the nets of the router's last violations routed again, filler cells, placement and supply checks
    * - ``gds``
      - ``final.gds``
      - stream from the DEF with the kit's cell layouts
