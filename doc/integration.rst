@@ -3,12 +3,15 @@ Saltmarsh-VLSU integration notes
 ================================
 
 The block ``vlsu`` is delivered as one flat, routed hard block of 190.566 x 95.310 um in ASAP7, with its signal pins
-on M4 and M5 at the die edge and its supply pins on M8 and M9. It runs at 800 MHz on ``clk`` at the slow corner and
-at 100 MHz on ``apb_clk``. What is seen at the ports and registers is specified in *Saltmarsh-VLSU interface*, and the
+on M4 and M5 at the die edge and its supply pins on M8 and M9. It runs at 800 MHz on ``clk`` at the slow corner and at
+100 MHz on ``apb_clk``. What is seen at the ports and registers is specified in *Saltmarsh-VLSU interface*, and the
 design in *Saltmarsh-VLSU specification*.
 
-The block is not signed off until the repository's README says so. Until then the views are taken from the best
-routed database, and the README lists the checks that still miss.
+The views come from run full3 (RTL at commit 92a6e39, stage scripts at commit dd5d3e8, final stage and views at
+commit 513b365). That run fails the sign-off command on one router marker beside the keep-out, so the block is not
+signed off, as the repository's README states. Each figure below names its run. Where it names run full2 (same RTL,
+which passed the sign-off command), the figure has not been read again on full3. Figures that rest on the typical-only model of the
+``fakeregfile_64x64`` macros are marked as estimates.
 
 
 Hand-off views
@@ -18,141 +21,292 @@ You build the views with ``make views``, which writes them to ``build/vlsu/views
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
    * - File
      - Contents
    * - ``vlsu.gds``
-     - the final layout. The eight ``fakeregfile_64x64`` macros are empty cells, because the kit ships no layout for
-       them
+     - the final layout with its filler cells. The eight macros are empty cells, because the kit ships no layout for
+       them. No metal fill is inserted
    * - ``vlsu.lef``
      - abstract with the pins and every used layer blocked over the block
    * - ``vlsu.v``
-     - the routed netlist with scan chains, without fill and tap cells
-   * - ``vlsu.spef``
-     - parasitics extracted from the routed wires with the kit's rules, one set for every corner
-   * - ``vlsu.sdc``
-     - the functional constraints as the flow read them on the final layout
+     - the routed netlist with scan chains, without filler and tap cells
+   * - ``vlsu_ss.spef``, ``vlsu_tt.spef``, ``vlsu_ff.spef``
+     - parasitics of the routed wires, one file for each corner. The kit's extraction rules hold one model, so the
+       three files carry the same extraction, as in sign-off
+   * - ``vlsu_func.sdc``, ``vlsu_shift.sdc``
+     - the constraints of each mode as the flow read them on the final layout, with every number written out, so
+       that they need none of the project's scripts
    * - ``vlsu_ss.lib``, ``vlsu_tt.lib``, ``vlsu_ff.lib``
-     - timing model for each corner
+     - timing model for each corner, functional mode
 
 Each timing model is written in its own session with only its corner loaded, because with several corners loaded the
-model takes the slow corner's clock-to-output delays. The constraints for the models leave out
-``set_driving_cell``, so that no driver is counted into the arcs and your own drivers are timed instead. The models
-cover the functional mode only. Timing through the macros rests on their typical-only view, so every arc that passes
-a macro is an estimate. No view has been read into a chip-level flow yet.
+model takes the slow corner's clock-to-output delays. The constraints for the models leave out ``set_driving_cell``,
+so that no driver is counted into the arcs and your own drivers are timed instead. Timing through the macros rests on
+their typical-only view, so every arc that passes a macro is an estimate.
+
+``make views`` also times the ports of each model against flat timing of the routed netlist with its parasitics and
+fails where the two differ by more than 2 ps, and it reads the LEF back. On run full3 the largest difference over the
+5,698 port figures of each corner is 1.23 ps at SS, 1.13 ps at TT and 1.12 ps at FF, and every one of the 1,459
+signal pins lies on its planned edge and layer. The comparison runs without derates and without driving cells.
+
+Each model holds a second clock-to-output arc with the earliest delays, which OpenSTA reads for hold. The two arcs
+differ only in their tables, so the second carries ``sdf_cond : "earliest"`` to keep OpenSTA from merging them.
+Another Liberty reader may merge them, and then hold at the chip is timed on the latest clock-to-output, which is
+optimistic. The combinational arcs from ``rst_n`` to ``disp_ready`` and from ``apb_rst_n`` to ``apb_pready`` carry
+only their latest delay. In the SDC of each mode every port budget is written against a register clock pin inside
+the block (``-reference_pin``). No view has been read into a chip-level flow.
 
 
 Pins
 ====
 
+Pins are counted in the abstract of run full2. The order along each edge is given in *Saltmarsh-VLSU specification*,
+section Pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 40 12 18
+   :widths: 12 14 40 10 10 14
 
    * - Edge
      - Part
      - Ports
      - Pins
      - Layer
+     - Span (um)
    * - north
      - west half
      - ``dc_rreq_*``, ``dc_rresp_*``
      - 315
      - M5
+     - 2.4 to 95.2
    * - north
      - east half
      - ``dc_wreq_*``
      - 333
      - M5
+     - 95.4 to 188.2
    * - south
      - west half
      - ``rf_wr0_*``, ``rf_wr1_*``
      - 304
      - M5
+     - 2.3 to 75.2
    * - south
      - centre
      - ``disp_*``
      - 109
      - M5
+     - 77.4 to 113.1
    * - south
      - east half
      - ``rf_rd0_*``, ``rf_rd1_*``
      - 272
      - M5
+     - 115.4 to 188.3
    * - west
      -
-     - ``apb_*``, ``clk``, ``apb_clk``, ``rst_n``, ``apb_rst_n``, ``scan_*``
+     - ``scan_*``, then ``apb_*`` with ``clk``, ``rst_n``, ``apb_clk`` and ``apb_rst_n``
      - 126
      - M4
+     - 2.5 to 92.8
 
-Cache data bits 64k to 64k+63 sit over beat buffer bank k, so the cache should place its data lanes in the same
-order. The order along each edge is given in *Saltmarsh-VLSU specification*, section Pins.
+Cache data bits 64k to 64k+63 sit over beat buffer bank k, so the cache should place its data lanes in the same order.
+``clk`` is at y = 52.32 um on the west edge. The abstract marks every signal pin as ``USE SIGNAL``, the clocks
+included.
+
+
+Keep-out
+========
 
 The monitor keep-out of 15.012 x 15.120 um has its lower-left corner at (133.380, 38.070) um from the die origin. It
-holds no cells and no wires below M5. Whether the abstract leaves it open for the core's monitor has not been checked.
+holds no cells and no wires below M5, and block signals may cross it on M5 to M7. Note that the abstract of run full2
+blocks M1 to M9 and the implant layers over the whole die, the keep-out included. A chip-level tool therefore sees no
+room for the monitor there, so you place the monitor by the coordinates above, not by the LEF. The block leaves M1 to
+M4 free only inside the keep-out, and how the monitor's own wires leave it is not planned by the block.
 
 
 Power
 =====
 
-The supply pins are the main straps of ``VDD`` and ``VSS``, 1.6 um wide at a pitch of 19.44 um on M8 and M9. Signals
-inside the block use M2 to M7, so M8 and M9 carry only power. The static drop is computed with the chip grid feeding
-the block at every crossing of an M9 strap with an M8 strap of the same net, 50 points for each net on the 19.44 um
-grid. ``VDD`` is fed from (9.360, 9.360) um and ``VSS`` from (6.160, 6.160) um, both stepping by 19.44 um in x and
-y. These points are listed in the ``[power]`` table of the sign-off configuration. Your grid must land on the block at
-those points, or the drop figure does not apply. The drop is held to 3% of the supply on each rail within the block,
-and the chip's own drop adds to it, so the chip budget must leave that share to the block. On the final layout the
-drop is 1.46% on ``VDD`` and 1.72% on ``VSS`` at 33.7 mW (run full2), so a chip grid may take up to 1.2% of the
-supply on its own side.
-
-
-Clocks and resets
-=================
-
-``clk`` and ``apb_clk`` are asynchronous. You need not align their phases or keep a ratio, and every signal between
-them is synchronized inside the block. Input and output budgets count from the mean clock arrival at the block's
-registers.
+The supply pins are the main straps of ``VDD`` and ``VSS``, 1.6 um wide at a pitch of 19.44 um, horizontal on M8 and
+vertical on M9. Signals inside the block use M2 to M7, so M8 and M9 carry only power. The static drop is computed with
+your grid feeding the block at every crossing of an M9 strap with an M8 strap of the same net, 50 points for each net.
+``VDD`` is fed from (9.360, 9.360) um and ``VSS`` from (6.160, 6.160) um, both stepping by 19.44 um in x and y. The
+points are listed in the ``[power]`` table of the sign-off configuration. Your grid must land on the block at those
+points, or the drop figure does not apply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
 
-   * - Requirement
-     - ``func``
-     - ``shift``
-   * - ``clk`` period
-     - 1.25 ns
-     - 10 ns
-   * - ``apb_clk`` period
-     - 10 ns
-     - 10 ns
-   * - input and output delay, cache
-     - 500 ps
+   * - Figure (run full2, TT, 0.70 V)
+     - ``VDD``
+     - ``VSS``
+   * - static drop inside the block
+     - 1.46% (10.2 mV)
+     - 1.72% (12.1 mV)
+   * - left for your grid within the specification's 3%
+     - 1.54% (10.8 mV)
+     - 1.28% (8.9 mV)
+
+The drop rests on 33.7 mW of workload power, 19.4 mW of it in the macros (their Liberty power plus 1.2 mW each), so
+both figures are estimates. The drops of your grid and of the block add, so the specification's 3% per rail is shared
+between them as the table shows.
+
+
+Clocks
+======
+
+``clk`` and ``apb_clk`` are asynchronous. You need not align their phases or keep a ratio, and every signal between
+them is synchronized inside the block. Input and output budgets count from the mean clock arrival at the block's
+registers, as sign-off measures it, so you balance your tree to that arrival. The neighbours' registers on each
+interface must see their clock when the block's registers do, which is your delay to the ``clk`` pin plus the mean
+below.
+
+Sign-off of run full3 reads the mean for ``clk`` as 303.6 ps at SS, 230.0 ps at TT and 189.5 ps at FF, and for
+``apb_clk`` as 113.2, 83.3 and 66.5 ps. The table gives run full2's figures.
+
+.. list-table:: Insertion delay from the clock pin, ps (run full2, both modes)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean that the budgets count from (sign-off)
+     - 307.6
+     - 233.1
+     - 192.1
+   * - ``clk``, all 8,770 flops, least, mean and most (own check)
+     - 314 / 334 / 358
+     - 236 / 253 / 271
+     - 193 / 208 / 224
+   * - ``apb_clk``, mean that the budgets count from (sign-off)
+     - 113.2
+     - 83.3
+     - 66.5
+   * - ``apb_clk``, all 124 flops, least, mean and most (own check)
+     - 120 / 123 / 127
+     - 87 / 90 / 94
+     - 69 / 72 / 75
+   * - ``clk`` port registers, worst from the mean (own check, limit 30)
+     - -20.0
+     - -16.3
+     - +15.9
+   * - macro clock lead on the earliest ``clk`` flop (own check, estimate)
+     - 101.0
+     - 74.0
+     - 60.1
+
+The own check reads the late arrival with the 5% derate at every flop, so its figures run higher than sign-off's mean.
+The macro clock pins are fed from an earlier branch so that they lead the register leaves by at least 45 ps at FF, a
+target derived from the macros' 50 ps input hold (*Saltmarsh-VLSU specification*, section Clock tree). The lead rests
+on the macros' typical-only view. It is internal to the block and asks nothing of your tree.
+
+
+Port timing
+===========
+
+Each input must be valid at its pin no later than its input delay after the mean clock arrival and must not change
+before that arrival (minimum input delay 0). Each output is valid by the period less its output delay and holds until
+that arrival. The table gives the worst slack of each interface in the functional mode, setup at SS and hold at FF,
+from sign-off's timing of run full2. None of these worst paths ends at a macro.
+
+.. list-table:: Worst slack against the budgets, ps (run full2)
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Interface
+     - Budget
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - cache read request
+     - 500
+     - +360.3
+     - +22.8
+     - +435.7
+     - +50.6
+   * - cache read response
+     - 500
+     - +304.6
+     - +16.3
      -
-   * - input and output delay, dispatch and register file
-     - 560 ps
      -
-   * - input and output delay, APB
-     - 5 ns
+   * - cache write
+     - 500
+     - +110.5
+     - +17.2
+     - +509.0
+     - +35.4
+   * - dispatch
+     - 560
+     - +6.2
+     - +19.5
+     - +488.7
+     - +73.3
+   * - completion
+     - 560
      -
-   * - input and output delay, scan
      -
-     - half the period
+     - +409.5
+     - +56.3
+   * - register-file write
+     - 560
+     -
+     -
+     - +91.0
+     - +37.4
+   * - register-file read
+     - 560
+     - +375.4
+     - +12.0
+     - +450.8
+     - +48.1
+   * - APB
+     - 5,000
+     - +4,396.0
+     - +14.0
+     - +4,789.3
+     - +43.1
+
+The dispatch input is the block's worst setup path, ``disp_op[51]`` to the ``disp_sb_empty`` register, so dispatch
+must keep to its 560 ps exactly. ``dc_wreq_ready`` also drives the read enables of the store buffer macros, at
++168.8 ps of setup at SS and +89.8 ps of hold at FF, and these two figures are estimates. The resets have no budget.
+Paths from ``rst_n`` are held within one ``clk`` period, and ``apb_rst_n`` is timed as an APB input at the clock edge.
+
+
+Hold inside the block
+=====================
+
+Hold inside a block can read 4 to 6 ps worse in flat timing at the top than in the block alone, a range that has not
+been measured on this block. The block's least hold slack is +5.8 ps at FF (+7.6 ps at TT, +8.6 ps at SS, both
+modes, run full3; +7.1 ps at FF in run full2), so it keeps little or nothing after such a loss. Time hold at
+FF flat with the netlist and ``vlsu_ff.spef``, not with the model alone. Flat timing of the block inside a chip has
+not been run.
+
+
+Resets
+======
 
 Each reset is active low, asserts asynchronously and is released through a synchronizer inside the block. Each must
 stay low for at least 40 ns (4 ``apb_clk`` periods, 32 ``clk`` cycles) with both clocks running. Either reset may be
 applied alone, or both together. ``rst_n`` must also reset the L1 data cache, because the block relies on no response
-to an old request arriving after a core reset. What each reset does at the ports is specified in
-*Saltmarsh-VLSU interface*, section Resets.
+to an old request arriving after a core reset. ``disp_ready`` and ``apb_pready`` fall with the assertion of their own
+reset itself. What each reset does at the ports is specified in *Saltmarsh-VLSU interface*, section Resets.
 
 
 Scan
 ====
 
 The block has 16 scan chains on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 14 run on ``clk`` and chain 15 on
-``apb_clk``. At RTL freeze the ``clk`` chains hold at most 585 flops and chain 15 holds 122, against a limit of 600.
-Each flop inverts the shifted data once, because the scan flop has only an inverted output.
+``apb_clk``. In run full2 chains 0 to 13 hold 585 flops, chain 14 holds 578 and chain 15 holds 122, against a limit of
+600, and the project's shift simulation on the routed netlist shifts a pattern through all 16. Each flop inverts the
+shifted data once, because the scan flop has only an inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +323,9 @@ Each flop inverts the shifted data once, because the scan flop has only an inver
    * - ``shift``
      - 1
      - 1
-     - shift at 10 ns on both clocks. Every clock gate is open, and the reset ports drive the domain resets
-       directly
+     - shift at 10 ns on both clocks. Every clock gate is open, and the reset ports drive the domain resets directly
 
-The block is timed in these two modes only.
+The block is timed in these two modes only. Capture with ``scan_mode`` high and ``scan_en`` low has not been timed.
 
 
 Duties of the neighbours
@@ -186,6 +339,10 @@ The block checks none of the following, and each must hold at the chip level.
   write in its cycle without a stall.
 * The cache serves requests in the order it accepts them, answers each read exactly once with its id and not in the
   cycle of acceptance, and is reset with ``rst_n``.
+* Every interface meets its input budget and holds its inputs until the mean clock arrival, and captures the block's
+  outputs within its output budget with no hold requirement after that arrival.
+* Both clocks run during each reset, and each reset is held for its minimum length.
+* Your grid lands on the feed points and keeps its own drop within the share left above.
 
 The full rules are in *Saltmarsh-VLSU interface*, sections Duties of the neighbours (Dispatch, Register file and
 Cache) and Timing.

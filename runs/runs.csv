@@ -39,3 +39,9 @@ full2,rtl 92a6e39 flow 617b2ea,global_route,16,14.4,0.0,9.9,0,,7489.0,48326,no o
 full2,rtl 92a6e39 flow 617b2ea,route,16,29.8,0.0,-3.6,0,0,7489.0,48326,extracted; hold -10.8 ps at SS before the ECO; 38 min on 12 threads
 full2,rtl 92a6e39 flow 617b2ea,eco,16,21.8,0.0,2.9,0,0,7500.1,48472,132 hold buffers; whole block rerouted in 42 min
 full2,rtl 92a6e39 flow 617b2ea,final,16,6.2,0.0,7.1,0,0,7500.1,48472,SIGNOFF PASS with --record; own correlation fails on 3 of 200 paths (+5.23% worst)
+full3,rtl 92a6e39 flow dd5d3e8,place,16,110.1,0.0,11.2,,,6884.9,43941,pin-aware layer RC fit; placement as full2
+full3,rtl 92a6e39 flow dd5d3e8,cts,16,29.3,0.0,10.0,,,7473.4,48104,2585 hold buffers after the tree
+full3,rtl 92a6e39 flow dd5d3e8,global_route,16,53.0,0.0,10.0,0,,7479.3,48175,no overflow
+full3,rtl 92a6e39 flow dd5d3e8,route,16,37.6,0.0,-6.5,0,0,7479.3,48175,extracted; hold -15.5 ps at SS before the ECO; 38 min on 10 threads
+full3,rtl 92a6e39 flow dd5d3e8,eco,16,39.7,0.0,6.0,0,1,7487.0,48276,whole block rerouted in 52 min; one M2 spacing marker to the keep-out obstruction
+full3,rtl 92a6e39 flow 513b365,final,16,39.7,0.0,5.8,0,1,7487.0,48276,SIGNOFF FAIL on routing (the one marker; the final stage's reroute kept it); all other checks pass
