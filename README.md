@@ -57,8 +57,8 @@ make ci
 `.ci/run` installs what CI needs and calls it. It runs the sign-off tool's `lock`, `design`, `bench`, `mutants` and
 `coverage` checks, the four-state check after reset and its self-test, the held-data check and its self-test, the
 flow through global placement with the floorplan and scan check and `signoff run --early`, and the self-tests of the
-floorplan check and of the flow's guards. On a clean clone at commit bd45280 with an empty HOME it passed 8 of 8
-steps in 32 minutes on 3 threads, beside a flow run on the same machine.
+floorplan check and of the flow's guards. On a clean clone at commit 76651aa with an empty HOME it passed 8 of 8
+steps in 23 minutes on 8 threads (32 minutes on 3 threads at commit bd45280, beside a flow run).
 
 Other targets: `make place` (flow through placement), `make model` and `make model-faults` (protocol models with
 rumur, outside CI), `make signoff` (the whole flow from a clean checkout to GDS and hand-off views, then the sign-off
