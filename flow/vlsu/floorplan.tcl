@@ -83,8 +83,12 @@ set keepout [lmap value [list $keepout_x $keepout_y [expr {$keepout_x + $keepout
   ord::microns_to_dbu $value
 }]
 odb::dbBlockage_create $db_block {*}$keepout
+# The routing obstruction is the keep-out grown off the traps of the track grid: in run full3, with the west edge
+# 27 nm from an M3 track, a wire on that track was legal but its via's M2 pad was 13 nm from the obstruction (18 is
+# the rule), and the router left it so after 64 iterations.
+set obstruction [flow_obstruction_box $keepout {M1 M2 M3 M4}]
 foreach layer {M1 M2 M3 M4} {
-  odb::dbObstruction_create $db_block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+  odb::dbObstruction_create $db_block [[ord::get_db_tech] findLayer $layer] {*}$obstruction
 }
 # Cut the rows one row and 1.08 um beyond the keep-out, because the rails on its edges are trimmed with the blocked
 # layers and would leave the next cells without a supply.
