@@ -200,9 +200,9 @@ test-views-lef: $(VIEWS)/vlsu.lef $(OUT)/final.def
 
 # layout picture for the README
 image: runs/vlsu_layout.png
-runs/vlsu_layout.png: $(OUT)/final.gds flow/lib/picture.py
-	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd out=$@
+runs/vlsu_layout.png: $(OUT)/final.gds $(OUT)/final.def flow/lib/picture.py
+	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/final.gds -rd deff=$(OUT)/final.def \
+	  -rd lefs="$$(sed -n 's/^set tech(macro_lef) //p' $(TECH)/tech.tcl | tr -d '{}')" -rd out=$@
 
 # full sign-off from the GDS, then the own checks
 signoff: $(OUT)/final.gds views
