@@ -126,15 +126,15 @@ yet is listed as not covered.
        62.1 and 97.7 ps on the present netlist (run head2). The sign-off hold check at FF passes at every endpoint
        of the routed database (run after commit a10bcfa). On the final layout of run full1 the macro pins lead the
        earliest register by 59.4 ps at FF, and sign-off hold passes at FF (+1.1 ps worst, not on a macro input). On
-       run full2 the lead is 60.1 ps at FF and sign-off hold passes at FF (+7.1 ps worst, a scan link). A report of
-       macro inputs alone is not run.
+       run full2 the lead is 60.1 ps at FF and sign-off hold passes at FF (+7.1 ps worst, a scan link), and on run
+       full4 58.0 ps and +4.6 ps (a scan link). A report of macro inputs alone is not run.
    * - R15
      - A grid sized for 9.6 mW of macros sees about 45 mW, Liberty power plus 1.2 mW each.
      - IR drop over 3%
      - Grid designed for the sum, macro clocks gated.
      - ``signoff run --only power,ir`` on the workload, ``macro_power_mw`` and ``ir_drop_pct``.
      - Failed on run head4 (7.46% and 8.84%). After the grid rework (run record Power grid), 1.46% on ``VDD`` and
-       1.72% on ``VSS`` at 34.0 mW on the workload, run full1; the same drop at 33.7 mW, run full2.
+       1.72% on ``VSS`` at 34.0 mW on the workload, run full1; the same drop at 33.7 mW, runs full2 and full4.
    * - S1
      - Load into register 5 ends with a cache error, and a store of register 5 waits for a write that never comes.
        Reserved and page-crossing loads alike.
@@ -240,17 +240,17 @@ Sign-off checks
      - as above
 
    * - timing, electrical, clocks
-     - pass in both modes at SS, TT and FF: setup +6.2 ps at SS, hold +7.1 ps at FF, clock-pin slew 42.4 ps at TT
-     - run full2
+     - pass in both modes at SS, TT and FF: setup +40.6 ps at SS, hold +4.6 ps at FF, clock-pin slew 48.5 ps at TT
+     - run full4
    * - power, IR drop
      - 33.7 mW on the workload at TT; drop 1.46% on ``VDD`` and 1.72% on ``VSS``
-     - run full2
+     - run full4
    * - DRC, LVS, routing
      - clean; the DRC deck runs on the tool's sample of 40 of 200 windows, and on more samples by seed
-     - run full2
+     - run full4
 
-The whole sign-off run of run full2 ends SIGNOFF PASS (run record Layer RC, stage margins, hold buffers and a second
-clean sign-off run); the project's correlation check on the same run misses on 3 of its 200 paths.
+The whole sign-off run of run full4 ends SIGNOFF PASS (see its run record); the project's correlation check on the
+same run misses on 3 of its 200 paths (worst +5.29%), as it did on full2 and full3.
 
 Mutants that survive
 ====================

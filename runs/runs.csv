@@ -45,3 +45,9 @@ full3,rtl 92a6e39 flow dd5d3e8,global_route,16,53.0,0.0,10.0,0,,7479.3,48175,no 
 full3,rtl 92a6e39 flow dd5d3e8,route,16,37.6,0.0,-6.5,0,0,7479.3,48175,extracted; hold -15.5 ps at SS before the ECO; 38 min on 10 threads
 full3,rtl 92a6e39 flow dd5d3e8,eco,16,39.7,0.0,6.0,0,1,7487.0,48276,whole block rerouted in 52 min; one M2 spacing marker to the keep-out obstruction
 full3,rtl 92a6e39 flow 513b365,final,16,39.7,0.0,5.8,0,1,7487.0,48276,SIGNOFF FAIL on routing (the one marker; the final stage's reroute kept it); all other checks pass
+full4,rtl 92a6e39 flow 49d78a2,place,16,110.1,0.0,11.2,,,6884.9,43941,keep-out routing obstruction off the track traps; 12 threads
+full4,rtl 92a6e39 flow 49d78a2,cts,16,29.3,0.0,10.0,,,7473.4,48104,2585 hold buffers after the tree
+full4,rtl 92a6e39 flow 49d78a2,global_route,16,46.5,0.0,10.0,0,,7479.9,48182,no overflow
+full4,rtl 92a6e39 flow 49d78a2,route,16,31.1,0.0,-6.2,0,0,7479.9,48182,extracted; hold -14.7 ps at SS before the ECO; 35 min on 12 threads
+full4,rtl 92a6e39 flow 49d78a2,eco,16,40.6,0.0,4.6,0,0,7487.6,48283,whole block rerouted in 43 min; no marker
+full4,rtl 92a6e39 flow 49d78a2,final,16,40.6,0.0,4.6,0,0,7487.6,48283,SIGNOFF PASS with --record (29 passed)

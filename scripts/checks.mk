@@ -75,5 +75,8 @@ own-checks-selftest:
 	  scripts/check_correlation.sh $(CHECK_SELFTEST_DB) "$(CHECK_SPEF)" tests/cases/layer_rc_scaled.tcl; \
 	expect_fail stage_margins "escaped: u_a.q_reg/D" scripts/check_stage_margins.py tests/cases/stage_margins/final.tsv \
 	  cts=tests/cases/stage_margins/cts.tsv --tables --cts-margin 30 --out build/tests/own_checks/stage_margins; \
+	expect_fail integration_tables "holds no figure clock_arrival" env CHECK_OUT=build/tests/own_checks \
+	  scripts/integration_tables.sh --run selftest $(CHECK_SELFTEST_DB) $(dir $(CHECK_SELFTEST_DB))views \
+	  tests/cases/report_without_clocks.json; \
 	echo "own-checks-selftest: not caught or not run:$${failed:- none}"; \
 	[ -z "$$failed" ]
