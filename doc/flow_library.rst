@@ -93,8 +93,8 @@ The block's files
      - ``set_layer_rc`` for M1 to M9 and the vias, ``set_wire_rc`` for signal and clock, generated
    * - ``floorplan.tcl``
      - floorplan, after the rows and tie cells
-     - macros placed and fixed, keep-outs as blockages with the rows cut (``flow_cut_rows``), and a pin for every
-       port. ``flow/lib/pins.tcl`` gives ``flow_ports`` and ``flow_place_pins`` for placement by query
+     - macros placed and fixed, keep-outs as blockages with the rows cut (``flow_cut_rows``) and their routing
+       obstructions grown off the track grid's traps (``flow_obstruction_box``), and a pin for every port. ``flow/lib/pins.tcl`` gives ``flow_ports`` and ``flow_place_pins`` for placement by query
    * - ``pdn.tcl``
      - floorplan, after the taps
      - global connections to ``VDD`` and ``VSS`` and the grid, ending in ``pdngen``
