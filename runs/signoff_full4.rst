@@ -167,3 +167,26 @@ global route    97.5 ps               45.2 ps               40.9 ps             
 
 Every near-critical loss lies under the margin used at its stage, which full3's global-route loss (62.0 ps) did not.
 The statistic of full4 would set 90, 50 and 45 ps. The margins in ``flow/vlsu/margins.tcl`` stay full1's.
+
+DRC windows
+-----------
+
+The sign-off DRC reads a sample of 40 of the die's 200 windows, drawn by a seed. Beside the whole run's sample,
+23 runs of the DRC check alone on full4's final layout (``--only drc --seed 2`` to ``--seed 24``, each on its own
+``--out`` and 2 threads, 21 to 32 minutes each) all pass, with no marker outside the rules that stock blocks break
+too (19,367 to 21,933 such markers a run, not judged). ``scripts/drc_windows.py`` places each clip on the 20 by 10
+grid of windows:
+
+.. code-block:: text
+
+   drc_windows: build/signoff/vlsu: 40 windows, 40 not read before, 40 of 200 read so far
+   drc_windows: /var/cache/drc4/seed13: 40 windows, 0 not read before, 164 of 200 read so far
+   drc_windows: /var/cache/drc4/seed20: 40 windows, 0 not read before, 172 of 200 read so far
+   drc_windows: /var/cache/drc4/seed24: 40 windows, 3 not read before, 177 of 200 read so far
+   drc_windows: 177 of 200 windows read, 23 unread
+
+Seeds 2 to 13 reached 164 windows, as on full2, with nearly the same new count from each seed, so the draw seems to
+follow the seed more than the layout. Seeds 14 to 24 added 13. The 23 unread windows
+(column, row from the south-west corner) lie along the east edge, the macro row and the keep-out: row 0: 19; row 4:
+14, 18, 19; row 5: 19; row 6: 0, 19; row 7: 9, 10, 19; row 8: 0, 2, 4, 9, 10, 12, 15, 18, 19; row 9: 0, 9, 15, 19.
+Those windows have not been checked by the deck.
