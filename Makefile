@@ -24,7 +24,7 @@ export FLOW_SDC := $(FUNC_SDC)
 export FLOW_RTL := $(RTL)
 export QUEUE_DEPTH
 
-LIB_COMMON := flow/lib/open.tcl flow/lib/checks.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/margins.tcl \
+LIB_COMMON := flow/lib/open.tcl flow/lib/checks.tcl flow/lib/drive_plan.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/margins.tcl \
   $(FLOW_BLOCK)/layer_rc.tcl $(TECH)/tech.tcl $(TECH)/layer_rc.tcl
 
 .PHONY: model model-faults ci all tech synth floorplan global_place place cts global_route route eco final gds views image signoff \

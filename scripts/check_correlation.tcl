@@ -6,22 +6,7 @@ set step $::env(CHECK_STEP)
 set count [expr {[info exists ::env(CHECK_PATHS)] ? $::env(CHECK_PATHS) : 200}]
 set limit 5.0
 
-# path options that pick out the path from a start point to an endpoint by name
-proc path_options {start end} {
-  set from [sta::find_pin $start]
-  if {$from eq "NULL" || $from eq ""} {
-    set options [list -from [get_ports $start]]
-  } elseif {[get_property $from direction] eq "output"} {
-    set options [list -through $from]
-  } else {
-    set options [list -from $from]
-  }
-  set to [sta::find_pin $end]
-  if {$to eq "NULL" || $to eq ""} {
-    set to [get_ports $end]
-  }
-  return [concat $options [list -to $to]]
-}
+source scripts/check_correlation_paths.tcl
 
 # Arrival at the start point and at the endpoint. Path ends live only until the next timing query, so this reads
 # them before anything else is asked.

@@ -9,7 +9,7 @@ CHECK_CHAINS ?= build/vlsu/scan_chains.txt
 CHECK_SELFTEST_DB ?= $(CHECK_FINAL_DB)
 CHECK_STAGES ?= place=$(CHECK_PLACE_DB) cts=$(CHECK_CTS_DB) global_route=$(CHECK_ROUTE_DB)
 
-.PHONY: own-checks own-checks-selftest own-rc-fit
+.PHONY: own-checks own-checks-selftest own-rc-fit own-correlation-classes
 
 # run every own check, report each verdict, fail if any failed
 own-checks:
@@ -78,5 +78,35 @@ own-checks-selftest:
 	expect_fail integration_tables "holds no figure clock_arrival" env CHECK_OUT=build/tests/own_checks \
 	  scripts/integration_tables.sh --run selftest $(CHECK_SELFTEST_DB) $(dir $(CHECK_SELFTEST_DB))views \
 	  tests/cases/report_without_clocks.json; \
+	expect_fail correlation_classes "unparsed line" scripts/correlation_classes.py \
+	  tests/cases/correlation_stages_unparsed.tsv tests/cases/correlation_stages_unparsed.tsv \
+	  tests/cases/correlation_stages_unparsed.tsv; \
 	echo "own-checks-selftest: not caught or not run:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# The correlation paths of the last own-checks run, stage by stage under the estimate and the extraction, and the
+# estimate's error by load count, driver strength and routed length (scripts/correlation_classes.py).
+CLASSES_OUT ?= build/checks/correlation_classes
+CLASSES_OVER ?=
+own-correlation-classes:
+	@mkdir -p $(CLASSES_OUT)
+	@[ -s build/checks/correlation_paths.tsv ] || { echo "own-correlation-classes: FAIL no path table (make own-checks)"; exit 1; }
+	@spef="$(CHECK_SPEF)"; \
+	[ -n "$$spef" ] || spef=$$(bash -c 'CHECK_NAME=own-correlation-classes; source scripts/check_env.sh; check_spef $(CHECK_FINAL_DB)'); \
+	[ -n "$$spef" ] || { echo "own-correlation-classes: FAIL no extraction of $(CHECK_FINAL_DB)"; exit 1; }; \
+	for kind in estimate extracted; do \
+	  if [ $$kind = estimate ]; then parasitics="CHECK_ESTIMATE=global_route"; else parasitics="CHECK_SPEF=$$spef"; fi; \
+	  env FLOW_TECH=build/tech/tech.tcl FLOW_LIB=flow/lib FLOW_BLOCK=flow/vlsu CHECK_NAME=correlation_nets \
+	    CHECK_DB=$(CHECK_FINAL_DB) CHECK_TABLE=build/checks/correlation_paths.tsv \
+	    CHECK_STAGES=$(CLASSES_OUT)/$$kind.tsv $$parasitics \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/correlation_nets.tcl \
+	    > $(CLASSES_OUT)/$$kind.log 2>&1 & \
+	done; \
+	wait; \
+	for kind in estimate extracted; do \
+	  grep "^correlation_nets: " $(CLASSES_OUT)/$$kind.log; \
+	  grep -q "^correlation_nets: [0-9]* stages" $(CLASSES_OUT)/$$kind.log \
+	    || { echo "own-correlation-classes: FAIL no stage table under the $$kind"; exit 1; }; \
+	done; \
+	scripts/correlation_classes.py $(CLASSES_OUT)/estimate.tsv $(CLASSES_OUT)/extracted.tsv $(dir $(CHECK_FINAL_DB))final.def \
+	  $(if $(CLASSES_OVER),--over '$(CLASSES_OVER)') | tee $(CLASSES_OUT)/classes.txt

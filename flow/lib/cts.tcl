@@ -38,7 +38,10 @@ if {[delay_early_port_registers cts] > 0} {
 # repair setup at SS and hold at FF, with margins for routing
 flow_step "repair timing"
 repair_timing -setup -setup_margin $block(clock_setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $block(clock_hold_margin) -max_buffer_percent $block(clock_hold_buffers)
+# The hold repair may not take a path's setup slack under the same margin (-setup_margin), so that the margin that
+# the setup repair left for routing is not spent on hold buffers.
+repair_timing -hold -hold_margin $block(clock_hold_margin) -setup_margin $block(clock_setup_margin) \
+  -max_buffer_percent $block(clock_hold_buffers)
 detailed_placement
 check_placement -verbose
 global_connect
@@ -46,5 +49,6 @@ flow_check_supplies
 estimate_parasitics -placement
 flow_report_clock clock
 flow_report_corners clock
+flow_report_hold_classes clock $block(clock_hold_margin)
 
 write_db $out/cts.odb

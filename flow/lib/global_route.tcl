@@ -28,9 +28,11 @@ flow_report_corners global_route
 flow_step "repair timing"
 set setup_margin $block(global_route_setup_margin)
 set hold_margin $block(global_route_hold_margin)
+source $::env(FLOW_LIB)/drive_plan.tcl
+flow_drive_plan global_route [expr {$block(drive_plan_slack) + $setup_margin}] $block(drive_plan_wire)
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
@@ -40,5 +42,6 @@ flow_check_supplies
 estimate_parasitics -global_routing
 flow_report_clock repaired
 flow_report_corners repaired
+flow_report_hold_classes repaired $hold_margin
 
 write_db $out/global_route.odb

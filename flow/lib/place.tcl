@@ -30,6 +30,13 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports $block(scan_enable)]
 flow_report repair_design
 
+# size up weak drivers of long wires on near-critical paths (drive plan)
+source $::env(FLOW_LIB)/drive_plan.tcl
+if {[flow_drive_plan place [expr {$block(drive_plan_slack) + $block(place_setup_margin)}] $block(drive_plan_wire)]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # repair setup at SS
 flow_step "repair timing"
 repair_timing -setup -setup_margin $block(place_setup_margin) -repair_tns 100

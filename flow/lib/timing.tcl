@@ -104,3 +104,53 @@ proc flow_extract {spef} {
   }
   flow_step "extracted [file tail $spef]"
 }
+
+# Worst hold slack at the fast corner (or the one corner loaded) by endpoint class, and the count of endpoints under a margin:
+#   scan    a scan input (SI) of a flop
+#   macro   a pin of a macro (a block master)
+#   output  an output port
+#   port    a path from an input port to a register
+#   other   register to register
+proc flow_report_hold_classes {stage margin {corner fast}} {
+  set worst [dict create scan {} macro {} output {} port {} other {}]
+  set under [dict create scan 0 macro 0 output 0 port 0 other 0]
+  set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set paths [find_timing_paths -path_delay min {*}$options -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [expr {$margin + 20.0}]]
+  foreach path_end $paths {
+    set slack [get_property $path_end slack]
+    set end [get_property $path_end endpoint]
+    set start [get_property $path_end startpoint]
+    set end_name [get_full_name $end]
+    set inst NULL
+    if {![get_property $end is_port]} {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $end]]]
+    }
+    if {[get_property $end is_port]} {
+      set class output
+    } elseif {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      set class macro
+    } elseif {[string match */SI $end_name]} {
+      set class scan
+    } elseif {[get_property $start is_port]} {
+      set class port
+    } else {
+      set class other
+    }
+    set old [dict get $worst $class]
+    if {$old eq "" || $slack < $old} {
+      dict set worst $class $slack
+    }
+    if {$slack < $margin} {
+      dict incr under $class
+    }
+  }
+  set parts {}
+  foreach class {scan port macro output other} {
+    set value [dict get $worst $class]
+    lappend parts [format "%s %s (%d under)" $class \
+      [expr {$value eq "" ? [format "over %.0f" [expr {$margin + 20.0}]] : [format "%+.1f" $value]}] [dict get $under $class]]
+  }
+  flow_step [format "%s hold at %s by class, margin %.0f ps: %s" $stage [expr {$corner eq "" ? "FF" : $corner}] \
+    $margin [join $parts ", "]]
+}

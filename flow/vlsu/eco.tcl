@@ -2,7 +2,7 @@
 
 source $::env(FLOW_BLOCK)/port_clock.tcl
 set block(eco_setup_margin) 5
-set block(eco_hold_margin) 10
+set block(eco_hold_margin) 12
 
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min]
@@ -23,12 +23,25 @@ foreach inst [$db_block getInsts] {
 # delay the port registers that routing left early
 delay_early_port_registers eco
 
+# size up weak drivers of long wires on near-critical paths (drive plan), and let them move
+source $::env(FLOW_LIB)/drive_plan.tcl
+set planned_before {}
+foreach inst $locked {
+  dict set planned_before [$inst getName] [[$inst getMaster] getName]
+}
+flow_drive_plan eco [expr {$block(drive_plan_slack) + $block(eco_setup_margin)}] $block(drive_plan_wire)
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $planned_before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # mend the few slew misses at SS
 repair_design -slew_margin 10
 
 # repair on the extracted wires, with the routes of changed nets estimated
 repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $block(eco_hold_margin)
+repair_timing -hold -hold_margin $block(eco_hold_margin) -setup_margin $block(eco_setup_margin)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -71,3 +84,4 @@ set ::eco_written 1
 flow_extract $::env(FLOW_OUT)/eco.spef
 flow_report_clock eco
 flow_report_corners eco
+flow_report_hold_classes eco $block(final_hold_margin)
