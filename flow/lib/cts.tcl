@@ -35,6 +35,14 @@ if {[delay_early_port_registers cts] > 0} {
   flow_report_clock ports
 }
 
+# Size up weak drivers of long wires on near-critical paths (drive plan). The routed ECO applies the plan again. At
+# global route the resizer refuses cells changed outside its own repair (EST-0104), so the plan is not applied there.
+source $::env(FLOW_LIB)/drive_plan.tcl
+if {[flow_drive_plan cts [expr {$block(drive_plan_slack) + $block(clock_setup_margin)}] $block(drive_plan_wire)]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # repair setup at SS and hold at FF, with margins for routing
 flow_step "repair timing"
 repair_timing -setup -setup_margin $block(clock_setup_margin) -repair_tns 100

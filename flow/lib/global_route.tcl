@@ -28,8 +28,6 @@ flow_report_corners global_route
 flow_step "repair timing"
 set setup_margin $block(global_route_setup_margin)
 set hold_margin $block(global_route_hold_margin)
-source $::env(FLOW_LIB)/drive_plan.tcl
-flow_drive_plan global_route [expr {$block(drive_plan_slack) + $setup_margin}] $block(drive_plan_wire)
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
