@@ -54,14 +54,23 @@ def read_stages(path):
     return stages
 
 
+def drive_value(master):
+    """Drive strength of a standard cell from its name (x1, x1p5, xp33 ...), or None"""
+    found = re.search(r"x(p?)(\d+)(?:p(\d+))?f?$", master.split("_")[0])
+    if master == "port" or not found:
+        return None
+    if found.group(1):
+        return float("0." + found.group(2))
+    return float(found.group(2) + ("." + found.group(3) if found.group(3) else ""))
+
+
 def drive(master):
-    """Drive strength of a standard cell from its name (x1, x2, xp33 ...), or the kind of a driver without one"""
+    """Drive class of a driver, or its kind where it has no drive in its name"""
     if master == "port":
         return "port"
-    found = re.search(r"x(p?)(\d+)", master.split("_")[0])
-    if not found:
+    value = drive_value(master)
+    if value is None:
         return "other"
-    value = float("0." + found.group(2)) if found.group(1) else float(found.group(2))
     if value <= 1:
         return "x1 and under"
     if value <= 2:
@@ -69,6 +78,17 @@ def drive(master):
     if value <= 4:
         return "x3 to x4"
     return "x5 and over"
+
+
+def wire_per_drive_class(pair):
+    value = drive_value(pair["master"])
+    if value is None:
+        return "no drive"
+    ratio = pair["wire_estimate"] / value
+    for top, label in ((1.5, "under 1.5 fF"), (3, "1.5 to 3 fF"), (6, "3 to 6 fF")):
+        if ratio < top:
+            return label
+    return "6 fF and over"
 
 
 def load_class(loads):
@@ -89,6 +109,7 @@ ORDER = {
     "loads": ["1", "2 to 4", "5 to 8", "9 to 16", "17 to 24", "over 24"],
     "driver": ["x1 and under", "x2", "x3 to x4", "x5 and over", "port", "other"],
     "length": ["under 5 um", "5 to 10 um", "10 to 20 um", "20 to 50 um", "50 um and over"],
+    "wire a unit of drive": ["under 1.5 fF", "1.5 to 3 fF", "3 to 6 fF", "6 fF and over", "no drive"],
 }
 
 
@@ -106,10 +127,12 @@ def table(title, pairs, key):
         extracted = sum(p["extracted"] for p in group) / len(group)
         wire_estimate = sum(p["wire_estimate"] for p in group) / len(group)
         wire_extracted = sum(p["wire_extracted"] for p in group) / len(group)
+        errors = [p["estimate"] - p["extracted"] for p in group]
         rows.append([label, f"{len(group):,}", f"{estimate:.1f}", f"{extracted:.1f}", f"{estimate - extracted:+.2f}",
                      f"{100.0 * (estimate - extracted) / extracted:+.1f}%" if extracted else "n/a",
-                     f"{wire_estimate:.2f} / {wire_extracted:.2f}"])
-    heads = [f"{title}", "stages", "estimate ps", "extracted ps", "error ps", "error", "wire fF, est. / extr."]
+                     f"{min(errors):+.1f} / {max(errors):+.1f}", f"{wire_estimate:.2f} / {wire_extracted:.2f}"])
+    heads = [f"{title}", "stages", "estimate ps", "extracted ps", "error ps", "error", "least / most ps",
+             "wire fF, est. / extr."]
     widths = [max(len(str(row[i])) for row in rows + [heads]) for i in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)), rule]
@@ -153,6 +176,8 @@ def main():
     print(table("driver", pairs, lambda p: drive(p["master"])))
     print()
     print(table("length", pairs, lambda p: length_class(p["length"])))
+    print()
+    print(table("wire a unit of drive", pairs, wire_per_drive_class))
     for name in [n for n in args.over.split(",") if n]:
         chosen = [p for p in pairs if p["endpoint"] == name]
         if not chosen:
