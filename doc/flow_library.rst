@@ -151,6 +151,15 @@ The block's files
    * - ``block(global_route_setup_margin)``, ``block(global_route_hold_margin)``
      - global route
      - setup and hold margins in ps
+   * - ``block(drive_plan_slack)``, ``block(drive_plan_wire)``
+     - placement, clock tree, ECO
+     - drive plan (``flow/lib/drive_plan.tcl``): paths within this slack in ps, plus the stage's setup margin, have
+       every driver of drive D (x1, x2 ...) on at most D times this wire capacitance in fF; weaker drivers are sized
+       up in their own function and Vt
+   * - ``block(final_hold_margin)``
+     - ECO report
+     - hold margin in ps that the final layout keeps at the fast corner; the ECO reports the worst hold by endpoint
+       class against it (``flow_report_hold_classes`` in ``flow/lib/timing.tcl``)
    * - ``block(core_clock)``, ``block(clock_ports)``
      - clock reports
      - clock whose insertion delay is reported, and ports whose clock nets are walked for slew
@@ -185,10 +194,10 @@ Stages
      - timing- and routability-driven global placement, chains stitched by clock branch and location, legalized
    * - ``place``
      - ``place.odb``
-     - port buffers, design repair, setup repair at SS
+     - port buffers, design repair, drive plan, setup repair at SS
    * - ``cts``
      - ``cts.odb``
-     - the block's tree and port clock, setup repair at SS, hold repair at FF
+     - the block's tree and port clock, drive plan, setup repair at SS, hold repair at FF that keeps the setup margin
    * - ``global_route``
      - ``global_route.odb``
      - global route, repair on its estimate, changed nets routed again

@@ -51,3 +51,9 @@ full4,rtl 92a6e39 flow 49d78a2,global_route,16,46.5,0.0,10.0,0,,7479.9,48182,no 
 full4,rtl 92a6e39 flow 49d78a2,route,16,31.1,0.0,-6.2,0,0,7479.9,48182,extracted; hold -14.7 ps at SS before the ECO; 35 min on 12 threads
 full4,rtl 92a6e39 flow 49d78a2,eco,16,40.6,0.0,4.6,0,0,7487.6,48283,whole block rerouted in 43 min; no marker
 full4,rtl 92a6e39 flow 49d78a2,final,16,40.6,0.0,4.6,0,0,7487.6,48283,SIGNOFF PASS with --record (29 passed)
+full5,rtl 92a6e39 flow acf18e0,place,16,113.4,0.0,11.2,,,6905.2,43939,drive plan sized 622 drivers; 12 threads
+full5,rtl 92a6e39 flow acf18e0,cts,16,77.4,0.0,10.0,,,7495.9,48104,hold repair keeps the 80 ps setup margin; 2587 hold buffers; drive plan 56
+full5,rtl 92a6e39 flow acf18e0,global_route,16,61.8,0.0,10.0,0,,7501.5,48178,no overflow
+full5,rtl 92a6e39 flow acf18e0,route,16,50.9,0.0,-2.5,0,0,7501.5,48178,extracted; hold -9.7 ps at SS before the ECO; 31 min on 12 threads
+full5,rtl 92a6e39 flow acf18e0,eco,16,69.3,0.0,8.9,0,0,7536.4,48635,drive plan 46; 453 hold buffers to a 12 ps margin; whole block rerouted in 33 min; no marker
+full5,rtl 92a6e39 flow acf18e0,final,16,69.3,0.0,8.9,0,0,7536.4,48635,SIGNOFF PASS with --record (29 passed)
