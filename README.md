@@ -49,7 +49,9 @@ make ci
 
 `.ci/run` installs what CI needs and calls it: the sign-off tool's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks, the four-state and held-data checks with their self-tests, the flow through global placement with
-`signoff run --early`, and the self-tests of the floorplan check and the flow's guards. On a clean clone of commit 496b052 (the flow of run full5) with an empty HOME it passed 8 of 8 steps in 27 minutes on 3 threads.
+`signoff run --early`, and the self-tests of the floorplan check and the flow's guards. On clean clones with an empty
+HOME it passed 8 of 8 steps at commit 496b052 (the flow of run full5, 27 minutes on 3 threads) and at commit f2c965c
+(release 1.1, 18 minutes on 8 threads).
 
 `make signoff` rebuilds every result from the committed files (3 hours on 12 threads; `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`). Other targets: `make place`, `make views` and `make test-views`, `make image`, `make model` and
