@@ -104,7 +104,7 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 # timing ECO on the extracted routes
 eco: $(OUT)/eco.odb
 $(OUT)/eco.inputs: $(OUT)/route.odb FORCE
-	@$(STAMP) $@ "" $(OUT)/route.odb $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl \
+	@$(STAMP) $@ "" $(OUT)/route.odb $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl flow/lib/eco.tcl flow/lib/eco_drive.tcl $(FLOW_BLOCK)/eco.tcl \
 	  $(FLOW_BLOCK)/port_clock.tcl
 $(OUT)/eco.odb: $(OUT)/eco.inputs
 	$(OPENROAD) flow/lib/eco.tcl > $(OUT)/eco.log 2>&1 || (tail -20 $(OUT)/eco.log; exit 1)

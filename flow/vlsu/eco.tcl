@@ -23,13 +23,26 @@ foreach inst [$db_block getInsts] {
 # delay the port registers that routing left early
 delay_early_port_registers eco
 
-# size up weak drivers of long wires on near-critical paths (drive plan), and let them move
+# Size up weak drivers of long wires on near-critical paths (drive plan), and let them move. The window reaches the
+# worst eco_drive_paths setup endpoints at SS, the paths that the correlation of estimate and extraction is judged
+# on, plus eco_drive_cushion for the slack that this ECO and the final route move (run full5's ECO raised the worst
+# slack by 18.4 ps). Full5's one correlation path over lay 145 ps from critical, outside the plan's 155 ps window at
+# the ECO by its extracted slack there, and owed 11.6 ps of its error to an OAI21x1, which has no stronger variant:
+# such drivers get a buffer after them (flow/lib/eco_drive.tcl).
+set block(eco_drive_paths) 200
+set block(eco_drive_cushion) 50
 source $::env(FLOW_LIB)/drive_plan.tcl
+source $::env(FLOW_LIB)/eco_drive.tcl
 set planned_before {}
 foreach inst $locked {
   dict set planned_before [$inst getName] [[$inst getMaster] getName]
 }
-flow_drive_plan eco [expr {$block(drive_plan_slack) + $block(eco_setup_margin)}] $block(drive_plan_wire)
+set population_slack [flow_eco_population_slack $block(eco_drive_paths) slow]
+set drive_window [expr {max($block(drive_plan_slack) + $block(eco_setup_margin), $population_slack + $block(eco_drive_cushion))}]
+flow_step [format "eco: the worst %d setup endpoints reach %.1f ps, drive plan window %.1f ps" \
+  $block(eco_drive_paths) $population_slack $drive_window]
+flow_drive_plan eco $drive_window $block(drive_plan_wire)
+flow_eco_drive_buffers eco $drive_window $block(drive_plan_wire)
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [dict get $planned_before [$inst getName]]} {
     $inst setPlacementStatus PLACED
