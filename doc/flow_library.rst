@@ -156,6 +156,11 @@ The block's files
      - drive plan (``flow/lib/drive_plan.tcl``): paths within this slack in ps, plus the stage's setup margin, have
        every driver of drive D (x1, x2 ...) on at most D times this wire capacitance in fF; weaker drivers are sized
        up in their own function and Vt
+   * - ``block(eco_drive_paths)``, ``block(eco_drive_cushion)``
+     - ECO (set in the block's ``eco.tcl``)
+     - the ECO's drive plan reaches at least the slack of this many worst setup endpoints at SS plus the cushion in
+       ps, and a driver already at its function's strongest drive gets a buffer after it
+       (``flow/lib/eco_drive.tcl``)
    * - ``block(final_hold_margin)``
      - ECO report
      - hold margin in ps that the final layout keeps at the fast corner; the ECO reports the worst hold by endpoint
@@ -269,6 +274,9 @@ the next run.
    last run's by more than the spread between runs.
 
 The statistic and the fit are defined in *Saltmarsh-VLSU specification*, section Estimates and stage margins. For
-vlsu both files come from run full1. The fit was made on its extraction, and the margins (110, 80 and 45 ps) on the
-slack tables that its own checks wrote with the platform's RC. Run full2 used them and measured losses near critical
-of 89, 48 and 33 ps (the run record Layer RC, stage margins, hold buffers and a second clean sign-off run).
+vlsu the fit comes from run full1, made on its extraction. The margins of runs full1 to full5 (110, 80 and 45 ps)
+came from full1's slack tables, and run full2 measured losses near critical of 89, 48 and 33 ps with them (the run
+record Layer RC, stage margins, hold buffers and a second clean sign-off run). Run full5 ended at +69.3 ps, with no
+endpoint under 50 ps, so the near-critical window now counts from the least slack. Its 95 endpoints within 50 ps of
++69.3 ps lost 138.3, 54.5 and 36.4 ps, and the margins since run full6 are 140, 55 and 40 ps. Placement loses the
+most at clock gate enables, which it times with ideal clocks.

@@ -1161,9 +1161,11 @@ mean, and the estimate cannot know that. The specification's correlation target 
 extraction) is measured by the project's own script on the final layout.
 
 Each repair runs with a setup margin for what the later stages lose. The loss of an endpoint from a stage is its slack
-at that stage less its slack after extraction of the final layout. The statistic is the worst loss over the endpoints
-that end within 50 ps of failing after extraction, rounded up to 5 ps: an endpoint that ends with more slack needed
-no margin, and repair at a later stage wins some of the loss back on the others. ``scripts/check_stage_margins.py``
+at that stage less its slack after extraction of the final layout. The statistic is the worst loss over the
+near-critical endpoints, rounded up to 5 ps: an endpoint that ends with more slack needed no margin, and repair at a
+later stage wins some of the loss back on the others. Near critical means within 50 ps of failing after extraction,
+or within 50 ps of the least extracted slack when the block ends with more than 50 ps to spare, so that the statistic
+still has endpoints to rest on. ``scripts/check_stage_margins.py``
 computes it from a run's stage databases and writes ``flow/vlsu/margins.tcl``; the flow reads that file. The
 specification's target, that no endpoint that meets its post-tree margin fails after extraction, is checked by the
 same script on every run.
