@@ -113,7 +113,7 @@ $(OUT)/eco.odb: $(OUT)/eco.inputs
 # fill and the final database
 final: $(OUT)/final.odb
 $(OUT)/final.inputs: $(OUT)/eco.odb FORCE
-	@$(STAMP) $@ "" $(OUT)/eco.odb $(LIB_COMMON) flow/lib/final.tcl
+	@$(STAMP) $@ "" $(OUT)/eco.odb $(LIB_COMMON) flow/lib/final.tcl $(wildcard $(FLOW_BLOCK)/hold_mend.tcl)
 # A try that ends with exit 3 named a net whose pin lost its access points, and the next try routes it too.
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/final.inputs
 	@rm -f $(OUT)/reports/final_retry_nets.txt

@@ -1,5 +1,6 @@
 # Fill and final database
 
+set flow_corners {slow SS fast FF}
 source $::env(FLOW_LIB)/open.tcl
 source $::env(FLOW_LIB)/checks.tcl
 set out $::env(FLOW_OUT)
@@ -25,6 +26,12 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# Let the block mend what the ECO's route left, adding the nets that it changes to the list. A block's mend must
+# keep the router's patches, so it times the ECO's extraction (eco.spef) and does not extract again.
+if {[file exists $::env(FLOW_BLOCK)/hold_mend.tcl]} {
+  source $::env(FLOW_BLOCK)/hold_mend.tcl
+}
+
 # Nets whose pins lost their access points in an earlier try of this stage, kept in a file by the Makefile's loop
 set retry_file $out/reports/final_retry_nets.txt
 if {[file exists $retry_file]} {
@@ -41,7 +48,7 @@ if {[file exists $retry_file]} {
 # (DRT-1231) in a net it was not asked to touch. A second route in the same session then starts over on every net,
 # so the pin's net is written to the retry file and the stage ends, for the Makefile to run it again.
 if {[llength $mend_nets]} {
-  flow_step "final: routing [llength $mend_nets] nets of the last violations again: [join $mend_nets]"
+  flow_step "final: routing [llength $mend_nets] nets again: [join [lrange $mend_nets 0 19]][expr {[llength $mend_nets] > 20 ? " ..." : ""}]"
   source $tech(layer_rc)
   set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
   set_global_routing_layer_adjustment $tech(signal_layers) 0.25
