@@ -110,6 +110,10 @@ The block's files
      - ECO stage, on the extracted routed design
      - the repair. An ECO that routes again must write ``eco.odb`` right after ``detailed_route``, before extraction
        drops the router's patches, and set ``::eco_written``. Otherwise the library copies ``route.odb``
+   * - ``hold_mend.tcl`` (optional)
+     - final stage, before fill
+     - a repair on the ECO's extraction (``eco.spef``, read, not extracted again, so that the router's patches stay)
+       that adds the nets of the cells it changes to ``mend_nets``, which the stage routes again incrementally
 
 .. list-table:: Settings that the library reads
    :header-rows: 1
@@ -214,7 +218,9 @@ Stages
      - extraction of the routed wires, then the block's ECO
    * - ``final``
      - ``final.odb``, ``final.def``, ``final.v``
-     - the nets of the router's last violations routed again, filler cells, placement and supply checks
+     - the block's hold mend, the nets of the router's last violations and of the mend routed again, filler cells,
+       placement and supply checks. A route that stops on a pin without an access point (DRT-1231) adds that pin's
+       net and the stage runs again, up to six times
    * - ``gds``
      - ``final.gds``
      - stream from the DEF with the kit's cell layouts

@@ -57,3 +57,10 @@ full5,rtl 92a6e39 flow acf18e0,global_route,16,61.8,0.0,10.0,0,,7501.5,48178,no 
 full5,rtl 92a6e39 flow acf18e0,route,16,50.9,0.0,-2.5,0,0,7501.5,48178,extracted; hold -9.7 ps at SS before the ECO; 31 min on 12 threads
 full5,rtl 92a6e39 flow acf18e0,eco,16,69.3,0.0,8.9,0,0,7536.4,48635,drive plan 46; 453 hold buffers to a 12 ps margin; whole block rerouted in 33 min; no marker
 full5,rtl 92a6e39 flow acf18e0,final,16,69.3,0.0,8.9,0,0,7536.4,48635,SIGNOFF PASS with --record (29 passed)
+full6,rtl 92a6e39 flow 5c36002,place,16,140.1,0.0,11.2,,,6911.3,43939,margins 140/55/40 from full5; drive plan sized 764 drivers; 12 threads
+full6,rtl 92a6e39 flow 5c36002,cts,16,65.4,0.0,10.0,,,7500.4,48104,hold repair keeps the 55 ps setup margin; drive plan 20
+full6,rtl 92a6e39 flow 5c36002,global_route,16,51.1,0.0,10.0,0,,7505.6,48174,no overflow
+full6,rtl 92a6e39 flow 5c36002,route,16,58.7,0.0,-11.0,0,0,7505.6,48174,extracted; hold -21.1 ps at SS before the ECO; 25 min on 12 threads
+full6,rtl 92a6e39 flow 5c36002,eco,16,63.7,0.0,5.6,0,0,7553.3,48763,drive plan window 199 ps: 70 sized and 127 buffered; 451 hold buffers to 12 ps; whole block rerouted; no marker
+full6,rtl 92a6e39 flow 5c36002,final,16,63.7,0.0,3.5,0,0,7553.3,48763,SIGNOFF PASS with --record (28 passed); every own check passes; hold +3.1 ps at SS on scan_in[11]
+full7,rtl 92a6e39 flow 1e208fa,final,16,63.7,0.0,11.4,0,0,7563.2,48899,stages to the ECO are full6's; hold mend of 136 cells before fill in three tries (DRT-1231 twice); SIGNOFF PASS with --record (28 passed)
