@@ -115,8 +115,8 @@ yet is listed as not covered.
      - Own slew script at every clock-tree pin, each corner and mode.
      - Sign-off clocks check passes on the routed database, worst clock-pin slew 48.1 ps at TT against 60 (run after
        commit a10bcfa). The flow read a worst clock-tree slew of 64.9 ps at SS, at a macro clock gate output, on the
-       routed layout of run head2 and again after its ECO. The own slew script on the final layout of run full5
-       passes: worst 70.3 ps at SS, 59.6 ps at TT and 57.7 ps at FF over 12,354 clock pins, both modes.
+       routed layout of run head2 and again after its ECO. The own slew script on the final layout of run full7
+       passes: worst 70.3 ps at SS, 60.7 ps at TT and 58.8 ps at FF over 12,354 clock pins, both modes.
    * - R14
      - A 60 ps macro clock lead made of buffers is 34 ps at FF, and macro-input hold fails by about 3 ps.
      - hold fails at FF
@@ -129,15 +129,16 @@ yet is listed as not covered.
        run full2 the lead is 60.1 ps at FF and sign-off hold passes at FF (+7.1 ps worst, a scan link), and on run
        full4 58.0 ps and +4.6 ps (a scan link). On run full5 the flow reports hold by endpoint class: after its ECO
        the macro inputs keep more than 26 ps at FF, the scan links +8.9 ps and the port registers +11.5 ps, and
-       sign-off hold at FF is +8.9 ps in both modes.
+       sign-off hold at FF is +8.9 ps in both modes. On run full7 the lead is 63.1 ps at FF, and sign-off hold at
+       FF is +11.4 ps in both modes (a register-file read port input), after the hold mend before fill.
    * - R15
      - A grid sized for 9.6 mW of macros sees about 45 mW, Liberty power plus 1.2 mW each.
      - IR drop over 3%
      - Grid designed for the sum, macro clocks gated.
      - ``signoff run --only power,ir`` on the workload, ``macro_power_mw`` and ``ir_drop_pct``.
      - Failed on run head4 (7.46% and 8.84%). After the grid rework (run record Power grid), 1.46% on ``VDD`` and
-       1.72% on ``VSS`` at 34.0 mW on the workload, run full1; the same drop at 33.7 mW, runs full2, full4 and
-       full5.
+       1.72% on ``VSS`` at 34.0 mW on the workload, run full1; the same drop at 33.7 mW, runs full2, full4,
+       full5 and full7.
    * - S1
      - Load into register 5 ends with a cache error, and a store of register 5 waits for a write that never comes.
        Reserved and page-crossing loads alike.
@@ -234,7 +235,7 @@ Sign-off checks
      - commit b33c56e
    * - gate simulation
      - all 12 runs from three random starts and from all ones, on the synthesized and the routed netlist
-     - run full5 (first on the routed database before the ECO, commit a10bcfa)
+     - run full7 (first on the routed database before the ECO, commit a10bcfa)
    * - equivalence, RTL comparison
      - pass
      - as above
@@ -243,18 +244,17 @@ Sign-off checks
      - as above
 
    * - timing, electrical, clocks
-     - pass in both modes at SS, TT and FF: setup +69.3 ps at SS, hold +8.9 ps at FF, clock-pin slew 48.5 ps at TT
-     - run full5
+     - pass in both modes at SS, TT and FF: setup +63.7 ps at SS, hold +11.4 ps at FF, clock-pin slew 49.4 ps
+     - run full7
    * - power, IR drop
      - 33.7 mW on the workload at TT; drop 1.46% on ``VDD`` and 1.72% on ``VSS``
-     - run full5
+     - run full7
    * - DRC, LVS, routing
      - clean; the DRC deck runs on the tool's sample of 40 of 200 windows, and on more samples by seed
-     - run full5
+     - run full7
 
-The whole sign-off run of run full5 ends SIGNOFF PASS (see its run record). Two of the project's own checks miss on
-the same run: the correlation, on 1 of its 200 paths (+5.71%; 3 paths on full4, before the drive plan), and the stage
-margins, which found no endpoint under 50 ps after extraction to rest the margins on.
+The whole sign-off run of run full7 ends SIGNOFF PASS (see its run record), and every own check of the project
+passes on the same run, the correlation (0 of 200 paths over 5%, worst +3.97%) and the stage margins among them.
 
 Mutants that survive
 ====================

@@ -7,11 +7,10 @@ on M4 and M5 at the die edge and its supply pins on M8 and M9. It runs at 800 MH
 100 MHz on ``apb_clk``. What is seen at the ports and registers is specified in *Saltmarsh-VLSU interface*, and the
 design in *Saltmarsh-VLSU specification*.
 
-The views come from run full5, ``make signoff`` from an empty build folder with the RTL of commit 92a6e39 and the
-flow of commit acf18e0 (release 1.1). That run passes the sign-off command in both modes at SS, TT and FF; two of the
-project's own checks miss on it (the correlation of the flow's wire estimate, and the stage margins), so the block is
-released as not signed off. Neither check concerns what you integrate. Each figure below is run full5's unless it
-names another run. Figures that rest on the typical-only model of the
+The views come from run full7, ``make signoff`` with the RTL of commit 92a6e39 and the flow of commit 1e208fa
+(release 1.2), whose stages up to the ECO are those of run full6, built from an empty folder. Run full7 passes the
+sign-off command in both modes at SS, TT and FF and every own check of the project, so the block is signed off. Each
+figure below is run full7's unless it names another run. Figures that rest on the typical-only model of the
 ``fakeregfile_64x64`` macros are marked as estimates.
 
 
@@ -48,8 +47,8 @@ so that no driver is counted into the arcs and your own drivers are timed instea
 their typical-only view, so every arc that passes a macro is an estimate.
 
 ``make views`` also times the ports of each model against flat timing of the routed netlist with its parasitics and
-fails where the two differ by more than 2 ps, and it reads the LEF back. On run full5 the largest difference over the
-5,698 port figures of each corner is 1.44 ps at SS, 1.33 ps at TT and 1.26 ps at FF, and every one of the 1,459
+fails where the two differ by more than 2 ps, and it reads the LEF back. On run full7 the largest difference over the
+5,698 port figures of each corner is 1.55 ps at SS, 1.45 ps at TT and 1.44 ps at FF, and every one of the 1,459
 signal pins lies on its planned edge and layer. The comparison runs without derates and without driving cells.
 
 Each model holds a second clock-to-output arc with the earliest delays, which OpenSTA reads for hold. The two arcs
@@ -63,7 +62,7 @@ the block (``-reference_pin``). No view has been read into a chip-level flow.
 Pins
 ====
 
-Pins are counted in the abstract of run full5. The order along each edge is given in *Saltmarsh-VLSU specification*,
+Pins are counted in the abstract of run full7. The order along each edge is given in *Saltmarsh-VLSU specification*,
 section Pins.
 
 .. list-table::
@@ -124,7 +123,7 @@ Keep-out
 The monitor keep-out of 15.012 x 15.120 um has its lower-left corner at (133.380, 38.070) um from the die origin. It
 holds no cells and no wires below M5, and block signals may cross it on M5 to M7. The block's own M1 to M4 wires keep
 off a slightly wider box, from x = 133.370 to 148.420 um, so that no via of the block sits next to its west or east
-edge at less than the spacing rule. Note that the abstract of run full5 blocks M1 to M9 and the implant layers over the whole die, the keep-out included. A chip-level tool therefore sees no
+edge at less than the spacing rule. Note that the abstract of run full7 blocks M1 to M9 and the implant layers over the whole die, the keep-out included. A chip-level tool therefore sees no
 room for the monitor there, so you place the monitor by the coordinates above, not by the LEF. The block leaves M1 to
 M4 free only inside the keep-out, and how the monitor's own wires leave it is not planned by the block.
 
@@ -143,15 +142,15 @@ points, or the drop figure does not apply.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run full5, TT, 0.70 V)
+   * - Figure (run full7, TT, 0.70 V)
      - ``VDD``
      - ``VSS``
    * - static drop inside the block
      - 1.46% (10.2 mV)
-     - 1.72% (12.0 mV)
+     - 1.72% (12.1 mV)
    * - left for your grid within the specification's 3%
      - 1.54% (10.8 mV)
-     - 1.28% (9.0 mV)
+     - 1.28% (8.9 mV)
 
 The drop rests on 33.7 mW of workload power, 19.4 mW of it in the macros (their Liberty power plus 1.2 mW each), so
 both figures are estimates. The drops of your grid and of the block add, so the specification's 3% per rail is shared
@@ -167,42 +166,41 @@ registers, as sign-off measures it, so you balance your tree to that arrival. Th
 interface must see their clock when the block's registers do, which is your delay to the ``clk`` pin plus the mean
 below.
 
-The table was printed by ``scripts/integration_tables.sh`` on run full5 (the last two rows by
+The table was printed by ``scripts/integration_tables.sh`` on run full7 (the last two rows by
 ``scripts/check_clock_skew.sh``). The shift mode gives the same means.
 
-.. list-table:: Insertion delay from the clock pin, ps (run full5, functional mode)
+.. list-table:: Insertion delay from the clock pin, ps (run full7, functional mode)
    :header-rows: 1
    :widths: 52 16 16 16
-
 
    * - Figure
      - SS
      - TT
      - FF
    * - ``clk``, mean that the budgets count from (sign-off)
-     - 307.0
-     - 232.7
-     - 191.8
+     - 305.3
+     - 231.2
+     - 190.3
    * - ``clk``, all 8,770 flops, least, mean and most (own check)
-     - 311 / 334 / 359
-     - 234 / 252 / 272
-     - 192 / 207 / 225
+     - 311 / 332 / 354
+     - 233 / 251 / 270
+     - 190 / 206 / 225
    * - ``apb_clk``, mean that the budgets count from (sign-off)
-     - 113.1
-     - 83.3
-     - 66.5
+     - 106.7
+     - 78.9
+     - 63.5
    * - ``apb_clk``, all 124 flops, least, mean and most (own check)
-     - 120 / 123 / 126
-     - 88 / 90 / 93
-     - 69 / 72 / 75
+     - 113 / 116 / 120
+     - 83 / 85 / 89
+     - 66 / 69 / 72
    * - ``clk`` port registers, worst from the mean (own check, limit 30)
-     - -21.1
-     - -17.1
-     - -15.1
+     - -20.5
+     - -16.6
+     - +16.9
    * - macro clock lead on the earliest ``clk`` flop (own check, estimate)
-     - 100.4
-     - 73.6
-     - 60.0
+     - 105.9
+     - 77.6
+     - 63.1
 
 The own check reads the late arrival with the 5% derate at every flop, so its figures run higher than sign-off's mean.
 The macro clock pins are fed from an earlier branch so that they lead the register leaves by at least 45 ps at FF, a
@@ -216,13 +214,12 @@ Port timing
 Each input must be valid at its pin no later than its input delay after the mean clock arrival and must not change
 before that arrival (minimum input delay 0). Each output is valid by the period less its output delay and holds until
 that arrival. The table gives the worst slack of each interface in the functional mode, setup at SS and hold at FF,
-as ``scripts/integration_tables.sh`` timed the routed netlist of run full5 with its parasitics, one corner at a time.
+as ``scripts/integration_tables.sh`` timed the routed netlist of run full7 with its parasitics, one corner at a time.
 The scan ports are left out. None of these worst paths starts or ends at a macro.
 
-.. list-table:: Worst slack against the budgets, ps (run full5)
+.. list-table:: Worst slack against the budgets, ps (run full7)
    :header-rows: 1
    :widths: 28 12 15 15 15 15
-
 
    * - Interface
      - Budget
@@ -232,57 +229,57 @@ The scan ports are left out. None of these worst paths starts or ends at a macro
      - Output hold
    * - cache read request
      - 500
-     - +111.8
-     - +20.0
-     - +458.8
-     - +54.5
+     - +118.6
+     - +19.2
+     - +454.6
+     - +55.9
    * - cache read response
      - 500
-     - +307.5
-     - +12.9
+     - +306.4
+     - +11.5
      -
      -
    * - cache write
      - 500
-     - +166.8
-     - +18.4
-     - +519.8
-     - +32.3
+     - +161.1
+     - +17.5
+     - +524.8
+     - +33.8
    * - dispatch
      - 560
-     - +75.4
-     - +12.4
-     - +479.3
-     - +65.5
+     - +68.1
+     - +11.7
+     - +474.1
+     - +66.2
    * - completion
      - 560
      -
      -
-     - +402.3
-     - +66.7
+     - +399.4
+     - +69.4
    * - register-file write
      - 560
      -
      -
-     - +104.0
-     - +37.1
+     - +112.4
+     - +36.9
    * - register-file read
      - 560
-     - +386.4
-     - +12.9
-     - +436.0
-     - +48.2
+     - +386.2
+     - +11.4
+     - +441.1
+     - +49.5
    * - APB
      - 5,000
-     - +4,395.5
-     - +13.8
-     - +4,793.2
+     - +4,395.4
+     - +14.2
+     - +4,793.5
      - +43.1
 
-The block's worst setup path at SS is internal, from ``u_ctrl.head[3]`` to ``st_issue_op[74]`` at +69.3 ps. The
-worst port path is the dispatch input ``disp_op[54]`` to the ``disp_sb_empty`` register at +75.4 ps, so dispatch
+The block's worst setup path at SS is internal, from ``u_ctrl.head[3]`` to ``st_issue_op[74]`` at +63.7 ps. The
+worst port path is the dispatch input ``disp_op[56]`` to the ``disp_sb_empty`` register at +68.1 ps, so dispatch
 must keep to its 560 ps budget with little to spare. ``dc_wreq_ready`` also drives the read enables of the store
-buffer macros, at +179.1 ps of setup at SS and +84.5 ps of hold at FF on run full4 (not read again on full5), and these two figures are estimates. The
+buffer macros, at +218.8 ps of setup at SS and +77.8 ps of hold at FF, and these two figures are estimates. The
 resets have no budget. Paths from ``rst_n`` are held within one ``clk`` period, and ``apb_rst_n`` is timed as an APB
 input at the clock edge.
 
@@ -292,10 +289,10 @@ Hold inside the block
 
 Hold inside a block can read 4 to 6 ps worse in flat timing at the top than in the block alone, a range that has not
 been measured on this block. The flow keeps 6 ps of hold at FF on the final layout for that loss: its routed ECO
-repairs hold to 12 ps and reports the worst hold by endpoint class. The block's least hold slack is +8.9 ps at FF
-(+17.3 ps at TT, +30.5 ps at SS, both modes, run full5), on the scan link from
-``u_ld.u_result.g_set[1].data_q[66]`` to ``data_q[98]``; the port registers keep +11.5 ps and the macro inputs more
-than 26 ps at FF. Time hold at FF flat with the netlist and ``vlsu_ff.spef``, not with the model alone. Flat timing
+repairs hold to 12 ps and reports the worst hold by endpoint class, and the final stage repairs hold to 12 ps once more
+on the ECO's extraction before fill. The block's least hold slack is +11.4 ps at FF, from the input
+``rf_rd0_data[24]`` to ``u_st.u_gather.g_set[1].g_pair[0].data[24]``, and +17.7 ps at TT and +25.5 ps at SS, from
+``scan_in[13]`` to ``u_ld.u_request.slot[1]``, the same in both modes. Time hold at FF flat with the netlist and ``vlsu_ff.spef``, not with the model alone. Flat timing
 of the block inside a chip has not been run.
 
 
@@ -313,7 +310,7 @@ Scan
 ====
 
 The block has 16 scan chains on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 14 run on ``clk`` and chain 15 on
-``apb_clk``. In run full5 (as in full4) chains 0 to 13 hold 585 flops, chain 14 holds 578 and chain 15 holds 122, against a limit of
+``apb_clk``. In run full7 (as in full4 and full5) chains 0 to 13 hold 585 flops, chain 14 holds 578 and chain 15 holds 122, against a limit of
 600, and the project's shift simulation on the routed netlist shifts a pattern through all 16. Each flop inverts the
 shifted data once, because the scan flop has only an inverted output.
 
