@@ -198,6 +198,22 @@ test-views-lef: $(VIEWS)/vlsu.lef $(OUT)/final.def
 	  echo "test-views-lef: failed without the planted fault, see $$log"; tail -3 $$log; exit 1; \
 	fi
 
+# ECO 1 on release 1.2: the RTL and bench patches applied to a copy
+ECO_OUT := build/vlsu_eco1
+ECO_SRC := $(ECO_OUT)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: design.json eco/design_json.py $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch_file"; \
+	  patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; \
+	done
+	python3 eco/design_json.py design.json $(ECO_SRC) > $@
+
 # layout picture for the README
 image: runs/vlsu_layout.png
 runs/vlsu_layout.png: $(OUT)/final.gds $(OUT)/final.def flow/lib/picture.py

@@ -484,6 +484,9 @@ in its setup or access phase, so a clear never meets a new record on one edge.
    * - 2
      - ``DROP``
      - the record is a dropped response
+   * - 3
+     - ``STORE``
+     - the recorded operation is a store, 0 for a load and for a dropped response (from release 1.3)
    * - 14:8
      - ``TAG``
      - tag of the operation, 0 for a dropped response
@@ -492,7 +495,10 @@ in its setup or access phase, so a clear never meets a new record on one edge.
      - id of the dropped response, 0 for an operation
 
 An error record is made when an operation completes with a nonzero code and when a response is dropped. The address
-registers hold the operation's address, and 0 for a dropped response. When a record reaches the register block with
+registers hold the operation's address, and 0 for a dropped response. ``STORE`` is the operation word's ``store`` bit,
+so it is 1 for every store form (ST1 to ST4 and the single-lane stores) whatever the completion code, a store with a
+reserved encoding or a page crossing included. Like ``CODE`` and ``TAG``, it resets to 0, changes only when a record is
+stored and stays readable after ``ERR_VALID`` is cleared. In release 1.2 and earlier bit 3 reads as 0. When a record reaches the register block with
 ``ERR_VALID`` clear, it is stored and ``ERR_VALID`` is set, together with ``ERR_OVERRUN`` when the record carries the
 overrun bit. When ``ERR_VALID`` is already set, the held record stays and ``ERR_OVERRUN`` is set. Clearing
 ``ERR_VALID`` leaves the record readable until the next one is stored. Records take a few ``apb_clk`` cycles to cross

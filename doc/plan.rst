@@ -766,6 +766,46 @@ counts to the counted RTL of commit 7926bd6. A later RTL change needs a reason f
 failing test, and is entered with that reason. The outline is fixed with the freeze, at the size below (section
 Outline).
 
+ECO 1, release 1.3
+------------------
+
+Release 1.2 is frozen, and its RTL, testbench, constraints and flow stay as they are, so that make still builds its
+database. ECO 1 adds the ``STORE`` bit of ``ERR_INFO`` (*Saltmarsh-VLSU interface*, section Registers), because
+error-handling software must know whether the failing access read or wrote memory without mapping the tag back to the
+instruction. The RTL and testbench changes are patches in ``eco/`` that make applies to a copy, and the layout change
+is a script on release 1.2's final database (*Saltmarsh-VLSU flow library*, section Functional ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``vlsu_ctrl_retire``
+     - A new register ``err_store`` is loaded every cycle with the head entry's ``store`` bit, as ``err_addr`` is loaded
+       with its address. It is read only in the cycle that ``err_valid`` is high, which is the cycle after the head
+       retired, so it belongs to the retired operation. It leaves through ``vlsu_ctrl`` to the top.
+   * - ``vlsu_err_tx``
+     - Record bit 65 is ``err_store`` for a retire error and 0 for a dropped response. When both come in one cycle the
+       retire error is sent, with its own store bit.
+   * - ``vlsu_hs_tx`` of the error record
+     - The held data grows from 65 to 66 bits. The new flop ``data[65]`` loads with the same enable as the others and is
+       never reset.
+   * - ``vlsu_apb``
+     - ``err_data[65]`` is taken as ``record_store`` into a new register ``err_store``, reset to 0 and loaded only with
+       the rest of the record (``err_take`` with ``ERR_VALID`` clear). ``ERR_INFO`` bit 3 reads it, so the next state
+       of ``prdata[3]`` changes.
+
+The store bit is placed above the overrun bit, at the top of the record, so that every other bit keeps its position
+and the held data register keeps its 65 old flops and their logic unchanged. The layout therefore gains three flops
+(``err_store`` of the retire stage, ``data[65]`` of the error sender and ``err_store`` of the register block) and the
+gates of their inputs, and one existing register, ``prdata[3]``, gets a new input cone. ``err_data[65]`` crosses to
+``apb_clk`` as held data of the error handshake, under the scheme of section Crossings: it is stable from the request
+until the synchronized acknowledge and is taken only on the synchronized request. The new paths are as short as
+their neighbours: the store bit leaves the queue's head read beside the address, the record multiplexer gains one
+AND gate, and the read path of bit 3 is that of bit 2 (``DROP``). The two new flops on ``clk`` join chains of at most
+585 flops, and the one on ``apb_clk`` joins chain 15, so no chain comes near 600.
+
 Memories
 ========
 
@@ -885,8 +925,9 @@ raises its acknowledge. The APB side drops the request on the synchronized ackno
 acknowledge when it sees the request low. A configuration write while the handshake is busy only sets the flag, so the
 newest value follows once the handshake is idle.
 
-Error records go from the core to the APB domain by the same scheme. A record holds an overrun bit, the drop bit, the
-code, the tag, the slot and the 48-bit address. An error event that finds the core side busy is not sent. It sets an
+Error records go from the core to the APB domain by the same scheme. A record of 66 bits holds the store bit, an
+overrun bit, the drop bit, the code, the tag, the slot and the 48-bit address (65 bits, without the store bit, up to
+release 1.2). An error event that finds the core side busy is not sent. It sets an
 overrun flag that the next record carries. When a retire error and a dropped response come in one cycle, the retire
 error is sent and the drop counts as an overrun.
 
