@@ -204,6 +204,49 @@ yet is listed as not covered.
        patch and expects the check to fail. Gate simulation and mutants run without the checker.
 
 
+ECO 1, release 1.3
+==================
+
+The change that adds ``ERR_INFO.STORE`` (*Saltmarsh-VLSU specification*, section ECO 1, release 1.3) was reviewed
+over the plan, the interface and the RTL patch by working the cases that the change can meet: a store error (reserved
+store of forms 5 to 7, load-and-replicate store, page-crossing store), a load error (cache error, reserved load), a
+dropped response, a retire error and a drop in one cycle, an overrun while a record is held and while one is in
+transfer, a core or APB reset in mid-transfer, a clear racing a new record, the head changing after a retire, and the
+four-state start. The RTL change held in each case. The two faults found lay in how the change was checked, and both
+contradicted the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 20 20 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - E1
+     - A page-crossing store ends with code 2. ``ERR_INFO`` reads 0x0000780A (``STORE`` 1), as specified, but the
+       release bench still takes bit 3 as reserved and fails ``errors`` and ``record_sweep``. With only the mask
+       widened, a register block that never loads ``STORE`` passes all 12 runs.
+     - change unchecked
+     - The bench patch (``eco/tb.patch``) predicts ``STORE`` for every record it expects, checks bit 3 on every
+       ``ERR_INFO`` read and adds directed cases for each case above.
+     - Bench on the patched copy: every run. Fault ``eco1_store_stuck`` of the ECO's sign-off configuration.
+     - Pass, all 12 runs of the patched bench on the patched RTL. With ``STORE`` stuck at 0, ``errors``, ``reset``,
+       ``record_sweep`` and the three random runs fail (``page-crossing store: ERR_INFO 00007802, expected STORE 1``),
+       and with ``STORE`` taken from the next head entry the same runs fail.
+   * - E2
+     - The held-data checker is bound to the error handshake with 65 bits, so ``err_data[65]`` is not checked. With
+       bit 65 taken from the live flop instead of the held register, the release checker passes while the request
+       waits for its acknowledge. ``scripts/held_check.sh`` also read only the release's design description.
+     - crossing unchecked
+     - The bench patch binds the checker with 66 bits. ``scripts/held_check.sh`` and its self-test take the design
+       description from ``DESIGN_JSON``, and the ECO's sign-off fault and CI run them on the patched copy.
+     - ``DESIGN_JSON=build/vlsu_eco1/src/design.json scripts/held_check.sh`` and its self-test.
+     - Pass, 12 runs and 1,486 transfers checked on the patched copy. The self-test's planted reload fails six runs
+       with 66-bit held data in the log.
+
 Further bench cases
 ===================
 

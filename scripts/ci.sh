@@ -25,21 +25,27 @@ step() {
 
 # a sign-off run passes only with its verdict line and exit code 0
 signoff_step() {
-  local out=$1
-  shift
+  local config=$1 out=$2
+  shift 2
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/vlsu.toml "$@" --out "$out" -j "$THREADS" | tee "$out.verdict"
+  signoff run "$config" "$@" --out "$out" -j "$THREADS" | tee "$out.verdict"
   local status=${PIPESTATUS[0]}
   grep -qE "^SIGNOFF (PASS|PARTIAL)" "$out.verdict" && [ "$status" -eq 0 ]
 }
 
 mkdir -p build/ci
 
-step lock_design_bench_mutants_coverage signoff_step build/signoff/ci-function --only lock,design,bench,mutants,coverage
+# release 1.2's RTL and bench, then ECO 1's patched copy with its mutants and coverage
+eco_design=build/vlsu_eco1/src/design.json
+step lock_design_bench signoff_step signoff/vlsu.toml build/signoff/ci-function --only lock,design,bench
+step eco1_sources make eco-src
+step eco1_lock_design_bench_mutants_coverage signoff_step signoff/vlsu_eco1.toml build/signoff/ci-eco1-function \
+  --only lock,design,bench,mutants,coverage
 step xcheck scripts/xcheck.sh
+step eco1_xcheck scripts/xcheck.sh build/vlsu_eco1/src/rtl build/vlsu_eco1/xcheck
 step xcheck_selftest scripts/xcheck_selftest.sh
-step held_check env CHECK_THREADS="$THREADS" scripts/held_check.sh
-step held_check_selftest env CHECK_THREADS="$THREADS" scripts/held_check_selftest.sh
+step eco1_held_check env DESIGN_JSON=$eco_design CHECK_THREADS="$THREADS" scripts/held_check.sh
+step eco1_held_check_selftest env DESIGN_JSON=$eco_design CHECK_THREADS="$THREADS" scripts/held_check_selftest.sh
 step flow_to_global_place make ci-flow THREADS="$THREADS"
 step floorplan_check_selftest make test-checks THREADS="$THREADS"
 step flow_guards make test-flow-guards THREADS="$THREADS"

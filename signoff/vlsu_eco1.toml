@@ -99,5 +99,27 @@ reason = "the register block ignores the protection type; only CONFIG bits 5:0 (
 [[fault]]
 patch = "tests/cases/held_data_reload.patch"
 build = "make eco-src"
-command = "scripts/held_check.sh"
+command = "env DESIGN_JSON=build/vlsu_eco1/src/design.json scripts/held_check.sh"
 says = "held data changed"
+
+# The held-data check on the patched copy must cover the new record bit.
+[[fault]]
+name = "eco1_held_bit65"
+build = "make eco-src && patch -s -p1 -d build/vlsu_eco1/src < tests/cases/held_data_bit65.patch"
+command = "env DESIGN_JSON=build/vlsu_eco1/src/design.json scripts/held_check.sh"
+says = "held data changed"
+
+# The patched bench must catch a register block that never takes the record's store bit.
+[[fault]]
+name = "eco1_store_stuck"
+build = "make eco-src && patch -s -p1 -d build/vlsu_eco1/src < tests/cases/eco1_store_stuck.patch"
+fails = "bench"
+
+# Hold at FF keeps the flow's 6 ps for flat timing at the chip, where hold inside a block reads 4 to 6 ps worse.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
