@@ -133,38 +133,43 @@ $(OUT)/final.gds: $(OUT)/final.gds.inputs
 	  -rd def_file=$(OUT)/final.def -rd top=vlsu -rd out=$@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
 	@grep "^stream:" $(OUT)/gds.log
 
-# hand-off views: GDS, abstract, netlist, parasitics and constraints for each mode, a timing model for each corner
-VIEW_LOGS := $(OUT)/views_logs
-VIEW_TESTS := $(OUT)/views_tests
-VIEW_FILES := $(VIEWS)/vlsu.gds $(VIEWS)/vlsu.lef $(VIEWS)/vlsu.v $(VIEWS)/vlsu_ss.spef $(VIEWS)/vlsu_tt.spef \
-  $(VIEWS)/vlsu_ff.spef $(VIEWS)/vlsu_func.sdc $(VIEWS)/vlsu_shift.sdc $(VIEWS)/vlsu_ss.lib $(VIEWS)/vlsu_tt.lib \
-  $(VIEWS)/vlsu_ff.lib
-views: $(VIEW_FILES) $(VIEW_LOGS)/timing.pass $(VIEW_LOGS)/lef.pass
-$(VIEWS)/vlsu.gds: $(OUT)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/vlsu.lef $(VIEWS)/vlsu.v $(VIEWS)/vlsu_ss.spef $(VIEWS)/vlsu_tt.spef $(VIEWS)/vlsu_ff.spef &: $(OUT)/final.odb \
+# hand-off views: GDS, abstract, netlist, parasitics and constraints for each mode, a timing model for each corner,
+# for the block's layout in folder $(1)
+define VIEW_RULES
+$(1)/views/vlsu.gds: $(1)/final.gds
+	@mkdir -p $(1)/views
+	cp $$< $$@
+$(1)/views/vlsu.lef $(1)/views/vlsu.v $(1)/views/vlsu_ss.spef $(1)/views/vlsu_tt.spef $(1)/views/vlsu_ff.spef &: $(1)/final.odb \
     flow/lib/views.tcl
-	@mkdir -p $(VIEWS) $(VIEW_LOGS)
-	FLOW_VIEWS=layout $(OPENROAD) flow/lib/views.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail -20 $(VIEW_LOGS)/layout.log; exit 1)
-	@grep "^flow:" $(VIEW_LOGS)/layout.log
-$(VIEWS)/vlsu_%.sdc: constraints/vlsu_%.sdc $(VIEWS)/vlsu_ss.spef flow/lib/views.tcl
-	FLOW_VIEWS=constraints FLOW_SDC=$< $(OPENROAD) flow/lib/views.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
-	  || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
-	@grep "^flow:" $(VIEW_LOGS)/sdc_$*.log
-$(VIEWS)/vlsu_%.lib: $(VIEWS)/vlsu_%.spef flow/lib/timing_model.tcl $(FUNC_SDC)
-	FLOW_MODEL_CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 \
-	  || (tail -20 $(VIEW_LOGS)/model_$*.log; exit 1)
-	@grep "^flow:" $(VIEW_LOGS)/model_$*.log
+	@mkdir -p $(1)/views $(1)/views_logs
+	FLOW_OUT=$(1) FLOW_VIEWS=layout $(OPENROAD) flow/lib/views.tcl > $(1)/views_logs/layout.log 2>&1 \
+	  || (tail -20 $(1)/views_logs/layout.log; exit 1)
+	@grep "^flow:" $(1)/views_logs/layout.log
+$(1)/views/vlsu_%.sdc: constraints/vlsu_%.sdc $(1)/views/vlsu_ss.spef flow/lib/views.tcl
+	FLOW_OUT=$(1) FLOW_VIEWS=constraints FLOW_SDC=$$< $(OPENROAD) flow/lib/views.tcl > $(1)/views_logs/sdc_$$*.log 2>&1 \
+	  || (tail -20 $(1)/views_logs/sdc_$$*.log; exit 1)
+	@grep "^flow:" $(1)/views_logs/sdc_$$*.log
+$(1)/views/vlsu_%.lib: $(1)/views/vlsu_%.spef flow/lib/timing_model.tcl $(FUNC_SDC)
+	FLOW_OUT=$(1) FLOW_MODEL_CORNER=$$* $(OPENROAD) flow/lib/timing_model.tcl > $(1)/views_logs/model_$$*.log 2>&1 \
+	  || (tail -20 $(1)/views_logs/model_$$*.log; exit 1)
+	@grep "^flow:" $(1)/views_logs/model_$$*.log
 
 # port timing of each model against the flat netlist, and the abstract against the pin plan
-$(VIEW_LOGS)/timing.pass: $(VIEW_FILES) scripts/check_views_timing.sh scripts/check_views_timing.tcl
-	CHECK_OUT=$(VIEW_LOGS) CHECK_THREADS=$(THREADS) scripts/check_views_timing.sh $(VIEWS)
-	@touch $@
-$(VIEW_LOGS)/lef.pass: $(VIEWS)/vlsu.lef $(OUT)/final.def scripts/check_lef.tcl
-	CHECK_LEF=$(VIEWS)/vlsu.lef CHECK_DEF=$(OUT)/final.def $(OPENROAD) scripts/check_lef.tcl > $(VIEW_LOGS)/lef.log 2>&1; \
-	  status=$$?; grep "^check_lef: " $(VIEW_LOGS)/lef.log; [ $$status -eq 0 ] && grep -q "^check_lef: PASS$$" $(VIEW_LOGS)/lef.log
-	@touch $@
+$(1)/views_logs/timing.pass: $(addprefix $(1)/views/,$(VIEW_NAMES)) scripts/check_views_timing.sh scripts/check_views_timing.tcl
+	CHECK_OUT=$(1)/views_logs CHECK_THREADS=$(THREADS) scripts/check_views_timing.sh $(1)/views
+	@touch $$@
+$(1)/views_logs/lef.pass: $(1)/views/vlsu.lef $(1)/final.def scripts/check_lef.tcl
+	CHECK_LEF=$(1)/views/vlsu.lef CHECK_DEF=$(1)/final.def $(OPENROAD) scripts/check_lef.tcl > $(1)/views_logs/lef.log 2>&1; \
+	  status=$$$$?; grep "^check_lef: " $(1)/views_logs/lef.log; [ $$$$status -eq 0 ] && grep -q "^check_lef: PASS$$$$" $(1)/views_logs/lef.log
+	@touch $$@
+endef
+VIEW_NAMES := vlsu.gds vlsu.lef vlsu.v vlsu_ss.spef vlsu_tt.spef vlsu_ff.spef vlsu_func.sdc vlsu_shift.sdc vlsu_ss.lib vlsu_tt.lib \
+  vlsu_ff.lib
+VIEW_LOGS := $(OUT)/views_logs
+VIEW_TESTS := $(OUT)/views_tests
+VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_NAMES))
+views: $(VIEW_FILES) $(VIEW_LOGS)/timing.pass $(VIEW_LOGS)/lef.pass
+$(eval $(call VIEW_RULES,$(OUT)))
 
 # the view checks must fail on a model written with the port drivers and on a pin moved to the south edge
 .PHONY: test-views test-views-timing test-views-lef
@@ -214,20 +219,86 @@ $(ECO_SRC)/design.json: design.json eco/design_json.py $(ECO_PATCHES) $(wildcard
 	done
 	python3 eco/design_json.py design.json $(ECO_SRC) > $@
 
+# ECO 1: the patched RTL synthesized with the release's settings
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_BLOCK := $(FLOW_BLOCK)/eco1.tcl
+ECO_PREFIX = $(shell sed -n 's/^set eco(prefix) //p' $(ECO_BLOCK))
+.PHONY: eco1 eco1-synth eco1-patch eco1-route eco1-final eco1-views
+eco1: $(ECO_OUT)/final.gds
+eco1-synth: $(ECO_OUT)/synth.v
+$(ECO_OUT)/synth.inputs: $(ECO_SRC)/design.json $(TECH)/tech.tcl FORCE
+	@$(STAMP) $@ "QUEUE_DEPTH=$(QUEUE_DEPTH)" $(ECO_RTL) flow/lib/synth.tcl $(FLOW_BLOCK)/setup.tcl $(TECH)/tech.tcl
+$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.inputs
+	FLOW_OUT=$(ECO_OUT) FLOW_RTL="$(ECO_RTL)" yosys -q -l $(ECO_OUT)/synth.log -c flow/lib/synth.tcl
+	@grep -E " cells$$|Chip area" $(ECO_OUT)/synth.stat
+
+# registers and cones that differ from the release's synthesis, and their copy
+eco1-patch: $(ECO_OUT)/patch.tcl
+$(ECO_OUT)/patch.inputs: $(ECO_OUT)/synth.v $(OUT)/final.v FORCE
+	@$(STAMP) $@ "PREFIX=$(ECO_PREFIX)" $(OUT)/synth.v $(ECO_OUT)/synth.v $(OUT)/final.v flow/lib/eco_cones.py $(TECH)/tech.tcl
+$(ECO_OUT)/patch.tcl: $(ECO_OUT)/patch.inputs
+	set -o pipefail; python3 flow/lib/eco_cones.py --old $(OUT)/synth.v --new $(ECO_OUT)/synth.v --layout $(OUT)/final.v --prefix $(ECO_PREFIX) \
+	  --liberty $$(sed -n 's/^set tech(libs,SS) //p; s/^set tech(macro_lib) //p' $(TECH)/tech.tcl | tr -d '{}') --out $@ \
+	  | tee $(ECO_OUT)/patch.log
+
+# the patch copied into release 1.2's final database, placed in the fill and routed; a try that ends with exit 3
+# named a net whose pin lost its access points, and the next try routes it too
+ECO_ENV := FLOW_OUT=$(ECO_OUT) FLOW_START=$(OUT)/final.odb FLOW_START_CHAINS=$(OUT)/scan_chains.txt FLOW_ECO=$(ECO_BLOCK)
+eco1-route: $(ECO_OUT)/route.odb
+$(ECO_OUT)/route.inputs: $(ECO_OUT)/patch.tcl $(OUT)/final.odb FORCE
+	@$(STAMP) $@ "" $(OUT)/final.odb $(OUT)/scan_chains.txt $(ECO_OUT)/patch.tcl $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl \
+	  flow/lib/eco_patch.tcl flow/lib/functional_eco.tcl $(ECO_BLOCK)
+$(ECO_OUT)/route.odb $(ECO_OUT)/route.spef $(ECO_OUT)/scan_chains.txt &: $(ECO_OUT)/route.inputs
+	@rm -f $(ECO_OUT)/reports/route_retry_nets.txt
+	@for attempt in 1 2 3 4 5 6; do \
+	  $(ECO_ENV) $(OPENROAD) flow/lib/functional_eco.tcl > $(ECO_OUT)/route.log 2>&1; status=$$?; \
+	  grep "^flow:" $(ECO_OUT)/route.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(ECO_OUT)/route.log; exit 1; }
+
+# timing of the new cells on the extracted routes, fill and the final database
+eco1-final: $(ECO_OUT)/final.odb
+$(ECO_OUT)/final.inputs: $(ECO_OUT)/route.odb FORCE
+	@$(STAMP) $@ "" $(ECO_OUT)/route.odb $(ECO_OUT)/route.spef $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl flow/lib/eco_patch.tcl \
+	  flow/lib/functional_eco_final.tcl $(ECO_BLOCK)
+$(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v &: $(ECO_OUT)/final.inputs
+	$(ECO_ENV) $(OPENROAD) flow/lib/functional_eco_final.tcl > $(ECO_OUT)/final.log 2>&1 || (tail -20 $(ECO_OUT)/final.log; exit 1)
+	@grep "^flow:" $(ECO_OUT)/final.log
+
+# GDS of the patched layout
+$(ECO_OUT)/final.gds.inputs: $(ECO_OUT)/final.odb FORCE
+	@$(STAMP) $@ "" $(ECO_OUT)/final.def $(TECH)/tech.tcl flow/lib/stream.py $(LAYER_MAP)
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.gds.inputs
+	klayout -zz -r flow/lib/stream.py -rd tech_file=$(LAYER_MAP) -rd setup=$(TECH)/tech.tcl -rd empty="$(EMPTY_CELLS)" \
+	  -rd def_file=$(ECO_OUT)/final.def -rd top=vlsu -rd out=$@ > $(ECO_OUT)/gds.log 2>&1 || (tail -20 $(ECO_OUT)/gds.log; exit 1)
+	@grep "^stream:" $(ECO_OUT)/gds.log
+
+# hand-off views of the patched layout
+eco1-views: $(addprefix $(ECO_OUT)/views/,$(VIEW_NAMES)) $(ECO_OUT)/views_logs/timing.pass $(ECO_OUT)/views_logs/lef.pass
+$(eval $(call VIEW_RULES,$(ECO_OUT)))
+
 # layout picture for the README
 image: runs/vlsu_layout.png
 runs/vlsu_layout.png: $(OUT)/final.gds $(OUT)/final.def flow/lib/picture.py
 	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/final.gds -rd deff=$(OUT)/final.def \
 	  -rd lefs="$$(sed -n 's/^set tech(macro_lef) //p' $(TECH)/tech.tcl | tr -d '{}')" -rd out=$@
 
-# full sign-off from the GDS, then the own checks
-signoff: $(OUT)/final.gds views
+# Full sign-off of release 1.2's layout and of ECO 1's, each from its GDS, then the own checks of each. The two
+# sign-off runs go side by side, each on half the threads.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff: $(OUT)/final.gds views $(ECO_OUT)/final.gds eco1-views
 	@test -f scripts/checks.mk || (echo "signoff: scripts/checks.mk is missing, the own checks cannot run"; exit 1)
 	@mkdir -p build/signoff
-	signoff run signoff/vlsu.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/vlsu.log; status=$${PIPESTATUS[0]}; \
-	  $(MAKE) own-checks; checks=$$?; \
-	  echo "signoff: sign-off exit $$status, own checks exit $$checks"; \
-	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	signoff run signoff/vlsu.toml -j $(HALF_THREADS) $(SIGNOFF_ARGS) > build/signoff/vlsu.log 2>&1 & release=$$!; \
+	  signoff run signoff/vlsu_eco1.toml -j $(HALF_THREADS) $(SIGNOFF_ARGS) > build/signoff/vlsu-eco1.log 2>&1 & eco=$$!; \
+	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; \
+	  tail -3 build/signoff/vlsu.log; tail -3 build/signoff/vlsu-eco1.log; \
+	  $(MAKE) --no-print-directory own-checks; checks=$$?; \
+	  $(MAKE) --no-print-directory own-checks-eco1; eco_checks=$$?; \
+	  echo "signoff: vlsu sign-off exit $$status, own checks exit $$checks"; \
+	  echo "signoff: vlsu-eco1 sign-off exit $$eco_status, own checks exit $$eco_checks"; \
+	  [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_checks -eq 0 ]
 
 # own floorplan and scan checks on the placed design
 check-floorplan: $(OUT)/global_place.odb

@@ -9,7 +9,10 @@ CHECK_CHAINS ?= build/vlsu/scan_chains.txt
 CHECK_SELFTEST_DB ?= $(CHECK_FINAL_DB)
 CHECK_STAGES ?= place=$(CHECK_PLACE_DB) cts=$(CHECK_CTS_DB) global_route=$(CHECK_ROUTE_DB)
 
-.PHONY: own-checks own-checks-selftest own-rc-fit own-correlation-classes
+CHECK_STAGE_MARGINS ?= yes
+CHECK_STAGE_REASON ?=
+
+.PHONY: own-checks own-checks-eco1 own-checks-selftest own-rc-fit own-correlation-classes
 
 # run every own check, report each verdict, fail if any failed
 own-checks:
@@ -17,12 +20,21 @@ own-checks:
 	scripts/check_vt_mix.sh $(CHECK_FINAL_DB) || failed="$$failed vt_mix"; \
 	scripts/check_clock_slew.sh $(CHECK_FINAL_DB) $(CHECK_SPEF) || failed="$$failed clock_slew"; \
 	scripts/check_clock_skew.sh $(CHECK_FINAL_DB) $(CHECK_SPEF) || failed="$$failed clock_skew"; \
-	scripts/check_scan_shift.py $(CHECK_FINAL_DB) --chains $(CHECK_CHAINS) || failed="$$failed scan_shift"; \
+	scripts/check_scan_shift.py $(CHECK_FINAL_DB) --chains $(CHECK_CHAINS) --out $${CHECK_OUT:-build/checks}/scan_shift \
+	  || failed="$$failed scan_shift"; \
 	scripts/check_correlation.sh $(CHECK_FINAL_DB) $(CHECK_SPEF) || failed="$$failed correlation"; \
+	$(if $(filter no,$(CHECK_STAGE_MARGINS)),echo "stage_margins: not judged: $(CHECK_STAGE_REASON)"; ,\
 	scripts/check_stage_margins.py $(CHECK_FINAL_DB) $(CHECK_STAGES) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  || failed="$$failed stage_margins"; \
+	  || failed="$$failed stage_margins";) \
 	echo "own-checks: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# The same checks on the layout of ECO 1, in a folder of their own. The stage margins judge the estimates of the
+# full flow's stages, which the ECO does not run again.
+own-checks-eco1:
+	@CHECK_OUT=build/checks/eco1 $(MAKE) --no-print-directory own-checks CHECK_FINAL_DB=build/vlsu_eco1/final.odb \
+	  CHECK_CHAINS=build/vlsu_eco1/scan_chains.txt CHECK_STAGE_MARGINS=no \
+	  CHECK_STAGE_REASON="the ECO reruns none of the full flow's stages, whose estimates the margins judge"
 
 # Layer RC fitted to the extraction of the final layout. The flow sources flow/vlsu/layer_rc.tcl, written so:
 #   make own-rc-fit RC_RUN=NAME RC_OUT=flow/vlsu/layer_rc.tcl
