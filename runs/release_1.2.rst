@@ -63,14 +63,15 @@ Full7's layout is new, so its windows were read again: beside the whole run and 
 sample), 11 runs of the DRC check alone on full7's final layout (``--only drc --seed 2`` to ``--seed 12``, each on its
 own ``--out`` and 2 threads, 18 to 23 minutes each, three or four side by side) all pass, with 19,361 to 22,061
 markers a run in the rules that stock blocks break too, which the check does not judge. ``scripts/drc_windows.py``
-places each clip on the 20 by 10 grid of windows:
+places each clip on the 20 by 10 grid of windows (each seed's folder shown relative to the repository, as
+``build/drc/seedN``, where each later run puts it):
 
 .. code-block:: text
 
    drc_windows: build/signoff/vlsu: 40 windows, 40 not read before, 40 of 200 read so far
-   drc_windows: /var/cache/drc7/seed2: 40 windows, 32 not read before, 72 of 200 read so far
-   drc_windows: /var/cache/drc7/seed7: 40 windows, 8 not read before, 144 of 200 read so far
-   drc_windows: /var/cache/drc7/seed12: 40 windows, 3 not read before, 163 of 200 read so far
+   drc_windows: build/drc/seed2: 40 windows, 32 not read before, 72 of 200 read so far
+   drc_windows: build/drc/seed7: 40 windows, 8 not read before, 144 of 200 read so far
+   drc_windows: build/drc/seed12: 40 windows, 3 not read before, 163 of 200 read so far
    drc_windows: 163 of 200 windows read, 37 unread
 
 The script could not place seed 8's clips: two of them fell on one window by its centre rule

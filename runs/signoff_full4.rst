@@ -180,9 +180,9 @@ grid of windows:
 .. code-block:: text
 
    drc_windows: build/signoff/vlsu: 40 windows, 40 not read before, 40 of 200 read so far
-   drc_windows: /var/cache/drc4/seed13: 40 windows, 0 not read before, 164 of 200 read so far
-   drc_windows: /var/cache/drc4/seed20: 40 windows, 0 not read before, 172 of 200 read so far
-   drc_windows: /var/cache/drc4/seed24: 40 windows, 3 not read before, 177 of 200 read so far
+   drc_windows: build/drc/seed13: 40 windows, 0 not read before, 164 of 200 read so far
+   drc_windows: build/drc/seed20: 40 windows, 0 not read before, 172 of 200 read so far
+   drc_windows: build/drc/seed24: 40 windows, 3 not read before, 177 of 200 read so far
    drc_windows: 177 of 200 windows read, 23 unread
 
 Seeds 2 to 13 reached 164 windows, as on full2, with nearly the same new count from each seed, so the draw seems to

@@ -351,9 +351,9 @@ of windows:
 .. code-block:: text
 
    drc_windows: build/signoff/vlsu: 40 windows, 40 not read before, 40 of 200 read so far
-   drc_windows: /var/cache/drc5/seed4: 40 windows, 15 not read before, 113 of 200 read so far
-   drc_windows: /var/cache/drc5/seed12: 40 windows, 2 not read before, 165 of 200 read so far
-   drc_windows: /var/cache/drc5/seed20: 40 windows, 0 not read before, 174 of 200 read so far
+   drc_windows: build/drc/seed4: 40 windows, 15 not read before, 113 of 200 read so far
+   drc_windows: build/drc/seed12: 40 windows, 2 not read before, 165 of 200 read so far
+   drc_windows: build/drc/seed20: 40 windows, 0 not read before, 174 of 200 read so far
    drc_windows: 174 of 200 windows read, 26 unread
 
 The 26 unread windows (column, row from the south-west corner) lie along the east edge, the macro row and the
