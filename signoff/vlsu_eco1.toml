@@ -10,10 +10,14 @@ synth = "build/vlsu_eco1/synth.v"
 odb = "build/vlsu_eco1/final.odb"
 gds = "build/vlsu_eco1/final.gds"
 
-# Release 1.2's final database is the start. Only the added flops may join the clock tree.
+# Release 1.2's final database is the start. The three added flops join the clock tree, and the two gates that fed
+# only apb_prdata[3] before the change drive nothing after it and are removed. Fill cells under the new cells give
+# way to them, and no other cell moves.
 [frozen]
 start = "build/vlsu/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["err_store$_DFF_P_", "u_apb.err_store$_SDFFE_PP0P_", "u_apb.record_store$_SDFFCE_PN0P_", "_66627_", "_66628_"]
+reason = "the flops that hold the store bit in the retire stage, the error sender and the register block are new sinks of the tree; _66627_ and _66628_ formed the old input of apb_prdata[3] and have no load after the change"
 
 # Supply feed points: every crossing of an M9 main strap with an M8 main strap of the same net, where the core's
 # grid lands on the block's supply pins. The points follow the grid's 19.44 um pitch from the die origin, so a
@@ -123,3 +127,22 @@ min = 0.006
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.006
+
+# The ECO's own targets, from the cone that flow/lib/eco_cones.py found before the run: 3 registers and 9 gates are
+# copied, 2 gates are left without load, and 40 nets change pins (12 new, 28 old). The router may move the wires of
+# a neighbour of a changed net too, so the rerouted nets may reach twice the changed ones. No start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
