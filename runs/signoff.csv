@@ -15,3 +15,19 @@ vlsu,setup_slack_ns,0.063713
 vlsu,synth_cells,43407
 vlsu,timed_endpoints,38635
 vlsu,wire_length_um,435873
+vlsu-eco1,bench_load_gbps,25.6
+vlsu-eco1,bench_load_latency_cycles,6
+vlsu-eco1,bench_store_gbps,25.6
+vlsu-eco1,cell_area_um2,7565.04
+vlsu-eco1,core_area_um2,16946.5
+vlsu-eco1,die_area_um2,18162.8
+vlsu-eco1,excepted_endpoints,2798
+vlsu-eco1,exceptions,18
+vlsu-eco1,hold_slack_ns,0.01139
+vlsu-eco1,max_delays_ns,1.25
+vlsu-eco1,period_ns,1.25
+vlsu-eco1,power_mw,33.7246
+vlsu-eco1,setup_slack_ns,0.06442
+vlsu-eco1,synth_cells,43388
+vlsu-eco1,timed_endpoints,38647
+vlsu-eco1,wire_length_um,436141
