@@ -284,6 +284,13 @@ runs/vlsu_layout.png: $(OUT)/final.gds $(OUT)/final.def flow/lib/picture.py
 	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/final.gds -rd deff=$(OUT)/final.def \
 	  -rd lefs="$$(sed -n 's/^set tech(macro_lef) //p' $(TECH)/tech.tcl | tr -d '{}')" -rd out=$@
 
+# layout picture of ECO 1 for the README
+.PHONY: eco1-image
+eco1-image: runs/vlsu_eco1_layout.png
+runs/vlsu_eco1_layout.png: $(ECO_OUT)/final.gds $(ECO_OUT)/final.def flow/lib/picture.py
+	klayout -zz -r flow/lib/picture.py -rd gds=$(ECO_OUT)/final.gds -rd deff=$(ECO_OUT)/final.def \
+	  -rd lefs="$$(sed -n 's/^set tech(macro_lef) //p' $(TECH)/tech.tcl | tr -d '{}')" -rd out=$@
+
 # Full sign-off of release 1.2's layout and of ECO 1's, each from its GDS, then the own checks of each. The two
 # sign-off runs go side by side, each on half the threads.
 HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))

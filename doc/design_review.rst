@@ -299,6 +299,12 @@ Sign-off checks
 The whole sign-off run of run full7 ends SIGNOFF PASS (see its run record), and every own check of the project
 passes on the same run, the correlation (0 of 200 paths over 5%, worst +3.97%) and the stage margins among them.
 
+With ECO 1, run full8 gives the same results on both configurations: the patched bench passes its 12 runs on the
+patched RTL and on the routed netlist, with 29 of 30 mutants caught (19 of 20 in control) and the same two survivors,
+100% of lines and 99.7% of branches; ``frozen``, ``equiv`` and ``rtl`` pass on the patched layout; setup +64.4 ps at
+SS, hold +11.4 ps at FF, clock-pin slew 49.3 ps; 33.7 mW and the same drops. Every own check passes on the ECO's
+layout, the stage margins excepted, which are not judged there.
+
 Mutants that survive
 ====================
 

@@ -7,10 +7,11 @@ on M4 and M5 at the die edge and its supply pins on M8 and M9. It runs at 800 MH
 100 MHz on ``apb_clk``. What is seen at the ports and registers is specified in *Saltmarsh-VLSU interface*, and the
 design in *Saltmarsh-VLSU specification*.
 
-The views come from run full7, ``make signoff`` with the RTL of commit 92a6e39 and the flow of commit 1e208fa
-(release 1.2), whose stages up to the ECO are those of run full6, built from an empty folder. Run full7 passes the
-sign-off command in both modes at SS, TT and FF and every own check of the project, so the block is signed off. Each
-figure below is run full7's unless it names another run. Figures that rest on the typical-only model of the
+The views come from run full8 (release 1.3): release 1.2, rebuilt from an empty folder identical to run full7, with
+ECO 1 made on its routed database, which adds bit 3 (``STORE``) to ``ERR_INFO`` and changes nothing at the ports
+(*Saltmarsh-VLSU interface*, section Registers). Run full8 passes the sign-off command in both modes at SS, TT and FF
+on both layouts, and every own check of the project, so the block is signed off. Each figure below is run full8's,
+on the ECO's layout, unless it names another run. Figures that rest on the typical-only model of the
 ``fakeregfile_64x64`` macros are marked as estimates.
 
 
@@ -47,7 +48,7 @@ so that no driver is counted into the arcs and your own drivers are timed instea
 their typical-only view, so every arc that passes a macro is an estimate.
 
 ``make views`` also times the ports of each model against flat timing of the routed netlist with its parasitics and
-fails where the two differ by more than 2 ps, and it reads the LEF back. On run full7 the largest difference over the
+fails where the two differ by more than 2 ps, and it reads the LEF back. On run full8 the largest difference over the
 5,698 port figures of each corner is 1.55 ps at SS, 1.45 ps at TT and 1.44 ps at FF, and every one of the 1,459
 signal pins lies on its planned edge and layer. The comparison runs without derates and without driving cells.
 
@@ -62,7 +63,7 @@ the block (``-reference_pin``). No view has been read into a chip-level flow.
 Pins
 ====
 
-Pins are counted in the abstract of run full7. The order along each edge is given in *Saltmarsh-VLSU specification*,
+Pins are counted in the abstract of run full8. The order along each edge is given in *Saltmarsh-VLSU specification*,
 section Pins.
 
 .. list-table::
@@ -123,7 +124,7 @@ Keep-out
 The monitor keep-out of 15.012 x 15.120 um has its lower-left corner at (133.380, 38.070) um from the die origin. It
 holds no cells and no wires below M5, and block signals may cross it on M5 to M7. The block's own M1 to M4 wires keep
 off a slightly wider box, from x = 133.370 to 148.420 um, so that no via of the block sits next to its west or east
-edge at less than the spacing rule. Note that the abstract of run full7 blocks M1 to M9 and the implant layers over the whole die, the keep-out included. A chip-level tool therefore sees no
+edge at less than the spacing rule. Note that the abstract of run full8 blocks M1 to M9 and the implant layers over the whole die, the keep-out included. A chip-level tool therefore sees no
 room for the monitor there, so you place the monitor by the coordinates above, not by the LEF. The block leaves M1 to
 M4 free only inside the keep-out, and how the monitor's own wires leave it is not planned by the block.
 
@@ -142,7 +143,7 @@ points, or the drop figure does not apply.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run full7, TT, 0.70 V)
+   * - Figure (run full8, TT, 0.70 V)
      - ``VDD``
      - ``VSS``
    * - static drop inside the block
@@ -166,10 +167,10 @@ registers, as sign-off measures it, so you balance your tree to that arrival. Th
 interface must see their clock when the block's registers do, which is your delay to the ``clk`` pin plus the mean
 below.
 
-The table was printed by ``scripts/integration_tables.sh`` on run full7 (the last two rows by
+The table was printed by ``scripts/integration_tables.sh`` on run full8 (the last two rows by
 ``scripts/check_clock_skew.sh``). The shift mode gives the same means.
 
-.. list-table:: Insertion delay from the clock pin, ps (run full7, functional mode)
+.. list-table:: Insertion delay from the clock pin, ps (run full8, functional mode)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -178,29 +179,29 @@ The table was printed by ``scripts/integration_tables.sh`` on run full7 (the las
      - TT
      - FF
    * - ``clk``, mean that the budgets count from (sign-off)
-     - 305.3
-     - 231.2
-     - 190.3
-   * - ``clk``, all 8,770 flops, least, mean and most (own check)
-     - 311 / 332 / 354
+     - 305.6
+     - 231.5
+     - 190.6
+   * - ``clk``, all 8,772 flops, least, mean and most (own check)
+     - 312 / 332 / 355
      - 233 / 251 / 270
      - 190 / 206 / 225
    * - ``apb_clk``, mean that the budgets count from (sign-off)
-     - 106.7
-     - 78.9
-     - 63.5
-   * - ``apb_clk``, all 124 flops, least, mean and most (own check)
-     - 113 / 116 / 120
-     - 83 / 85 / 89
-     - 66 / 69 / 72
+     - 108.8
+     - 80.3
+     - 64.5
+   * - ``apb_clk``, all 125 flops, least, mean and most (own check)
+     - 115 / 118 / 122
+     - 84 / 87 / 90
+     - 67 / 70 / 73
    * - ``clk`` port registers, worst from the mean (own check, limit 30)
-     - -20.5
-     - -16.6
-     - +16.9
+     - -20.4
+     - -16.5
+     - +16.5
    * - macro clock lead on the earliest ``clk`` flop (own check, estimate)
-     - 105.9
-     - 77.6
-     - 63.1
+     - 105.7
+     - 77.5
+     - 63.0
 
 The own check reads the late arrival with the 5% derate at every flop, so its figures run higher than sign-off's mean.
 The macro clock pins are fed from an earlier branch so that they lead the register leaves by at least 45 ps at FF, a
@@ -214,10 +215,10 @@ Port timing
 Each input must be valid at its pin no later than its input delay after the mean clock arrival and must not change
 before that arrival (minimum input delay 0). Each output is valid by the period less its output delay and holds until
 that arrival. The table gives the worst slack of each interface in the functional mode, setup at SS and hold at FF,
-as ``scripts/integration_tables.sh`` timed the routed netlist of run full7 with its parasitics, one corner at a time.
+as ``scripts/integration_tables.sh`` timed the routed netlist of run full8 with its parasitics, one corner at a time.
 The scan ports are left out. None of these worst paths starts or ends at a macro.
 
-.. list-table:: Worst slack against the budgets, ps (run full7)
+.. list-table:: Worst slack against the budgets, ps (run full8)
    :header-rows: 1
    :widths: 28 12 15 15 15 15
 
@@ -229,57 +230,57 @@ The scan ports are left out. None of these worst paths starts or ends at a macro
      - Output hold
    * - cache read request
      - 500
-     - +118.6
-     - +19.2
-     - +454.6
-     - +55.9
+     - +117.4
+     - +19.6
+     - +455.8
+     - +55.5
    * - cache read response
      - 500
-     - +306.4
-     - +11.5
+     - +305.8
+     - +11.9
      -
      -
    * - cache write
      - 500
-     - +161.1
-     - +17.5
-     - +524.8
+     - +160.6
+     - +17.9
+     - +526.0
      - +33.8
    * - dispatch
      - 560
-     - +68.1
+     - +66.9
      - +11.7
-     - +474.1
-     - +66.2
+     - +475.3
+     - +65.8
    * - completion
      - 560
      -
      -
-     - +399.4
-     - +69.4
+     - +400.8
+     - +69.0
    * - register-file write
      - 560
      -
      -
-     - +112.4
-     - +36.9
+     - +113.6
+     - +37.0
    * - register-file read
      - 560
-     - +386.2
+     - +385.5
      - +11.4
-     - +441.1
-     - +49.5
+     - +442.3
+     - +49.0
    * - APB
      - 5,000
-     - +4,395.4
-     - +14.2
-     - +4,793.5
+     - +4,389.8
+     - +14.0
+     - +4,793.7
      - +43.1
 
-The block's worst setup path at SS is internal, from ``u_ctrl.head[3]`` to ``st_issue_op[74]`` at +63.7 ps. The
-worst port path is the dispatch input ``disp_op[56]`` to the ``disp_sb_empty`` register at +68.1 ps, so dispatch
+The block's worst setup path at SS is internal, from ``u_ctrl.head[3]`` to ``st_issue_op[74]`` at +64.4 ps. The
+worst port path is the dispatch input ``disp_op[56]`` to the ``disp_sb_empty`` register at +66.9 ps, so dispatch
 must keep to its 560 ps budget with little to spare. ``dc_wreq_ready`` also drives the read enables of the store
-buffer macros, at +218.8 ps of setup at SS and +77.8 ps of hold at FF, and these two figures are estimates. The
+buffer macros, at +218.3 ps of setup at SS and +77.7 ps of hold at FF, and these two figures are estimates. The
 resets have no budget. Paths from ``rst_n`` are held within one ``clk`` period, and ``apb_rst_n`` is timed as an APB
 input at the clock edge.
 
@@ -291,7 +292,7 @@ Hold inside a block can read 4 to 6 ps worse in flat timing at the top than in t
 been measured on this block. The flow keeps 6 ps of hold at FF on the final layout for that loss: its routed ECO
 repairs hold to 12 ps and reports the worst hold by endpoint class, and the final stage repairs hold to 12 ps once more
 on the ECO's extraction before fill. The block's least hold slack is +11.4 ps at FF, from the input
-``rf_rd0_data[24]`` to ``u_st.u_gather.g_set[1].g_pair[0].data[24]``, and +17.7 ps at TT and +25.5 ps at SS, from
+``rf_rd0_data[24]`` to ``u_st.u_gather.g_set[1].g_pair[0].data[24]``, and +18.5 ps at TT and +25.4 ps at SS, from
 ``scan_in[13]`` to ``u_ld.u_request.slot[1]``, the same in both modes. Time hold at FF flat with the netlist and ``vlsu_ff.spef``, not with the model alone. Flat timing
 of the block inside a chip has not been run.
 
@@ -310,7 +311,8 @@ Scan
 ====
 
 The block has 16 scan chains on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 14 run on ``clk`` and chain 15 on
-``apb_clk``. In run full7 (as in full4 and full5) chains 0 to 13 hold 585 flops, chain 14 holds 578 and chain 15 holds 122, against a limit of
+``apb_clk``. In run full8, after ECO 1, chain 12 holds 587 flops, chains 0 to 11 and 13 hold 585, chain 14 holds 578 and chain 15
+holds 123, against a limit of
 600, and the project's shift simulation on the routed netlist shifts a pattern through all 16. Each flop inverts the
 shifted data once, because the scan flop has only an inverted output.
 

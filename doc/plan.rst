@@ -806,6 +806,9 @@ their neighbours: the store bit leaves the queue's head read beside the address,
 AND gate, and the read path of bit 3 is that of bit 2 (``DROP``). The two new flops on ``clk`` join chains of at most
 585 flops, and the one on ``apb_clk`` joins chain 15, so no chain comes near 600.
 
+In run full8 the ECO found exactly these three flops and ``prdata[3]``, copied 9 gates and removed the 2 that fed
+only the old ``prdata[3]``. Chain 12 took both new ``clk`` flops (587 flops) and chain 15 holds 123.
+
 Memories
 ========
 

@@ -64,3 +64,5 @@ full6,rtl 92a6e39 flow 5c36002,route,16,58.7,0.0,-11.0,0,0,7505.6,48174,extracte
 full6,rtl 92a6e39 flow 5c36002,eco,16,63.7,0.0,5.6,0,0,7553.3,48763,drive plan window 199 ps: 70 sized and 127 buffered; 451 hold buffers to 12 ps; whole block rerouted; no marker
 full6,rtl 92a6e39 flow 5c36002,final,16,63.7,0.0,3.5,0,0,7553.3,48763,SIGNOFF PASS with --record (28 passed); every own check passes; hold +3.1 ps at SS on scan_in[11]
 full7,rtl 92a6e39 flow 1e208fa,final,16,63.7,0.0,11.4,0,0,7563.2,48899,stages to the ECO are full6's; hold mend of 136 cells before fill in three tries (DRT-1231 twice); SIGNOFF PASS with --record (28 passed)
+full8,rtl 92a6e39 flow 7d290eb,final,16,63.7,0.0,11.4,0,0,7563.2,48899,release 1.2 from an empty folder; final DEF identical to full7's; hold mend in three tries (DRT-1231 twice); SIGNOFF PASS with --record (28 passed)
+full8,eco1 on release 1.2 flow 01596d3,eco1_final,16,64.4,0.0,11.4,0,0,7565.0,48909,ECO 1: 12 cells added 2 removed 0 moved 60 nets rerouted; one route try; SIGNOFF PASS with --record (29 passed); every own check passes
