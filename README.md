@@ -61,8 +61,9 @@ make ci
 1.2 (`signoff/vlsu.toml`) and on ECO 1's patched copy (`signoff/vlsu_eco1.toml`, with `mutants` and `coverage`), the
 four-state check on both, the held-data check and its self-test on the patched copy, the four-state self-test, the
 flow through global placement with `signoff run --early`, and the self-tests of the floorplan check and the flow's
-guards. On a clean clone with an empty HOME it passed 11 of 11 steps at commit 75518fb in 24 minutes on 3 threads,
-beside a sign-off run on 12.
+guards. On clean clones with an empty HOME it passed 11 of 11 steps at commit 75518fb in 24 minutes on 3 threads,
+beside a sign-off run on 12, and at the release commit c08cdd0 in 29 minutes on 8 threads, over the 20 minutes that
+CI aims at (the flow to global placement took 15 minutes of it).
 
 `make signoff` rebuilds every result from the committed files: release 1.2 to its views, ECO 1 to its views, the
 sign-off command on both configurations side by side, and the own checks of both layouts. Run full8 measured, on 12
