@@ -203,80 +203,90 @@ test-views-lef: $(VIEWS)/vlsu.lef $(OUT)/final.def
 	  echo "test-views-lef: failed without the planted fault, see $$log"; tail -3 $$log; exit 1; \
 	fi
 
-# ECO 1 on release 1.2: the RTL and bench patches applied to a copy
-ECO_OUT := build/vlsu_eco1
-ECO_SRC := $(ECO_OUT)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: design.json eco/design_json.py $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	@for patch_file in $(ECO_PATCHES); do \
-	  echo "eco-src: applying $$patch_file"; \
-	  patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; \
+# Functional ECOs, each on the final database of the layout before it: the RTL and bench patches applied in order to
+# a copy, the copy synthesized with the release's settings, the changed cones found and copied into the start
+# database, placed in the fill and routed. Arguments: name, folder, start folder, patches, block settings.
+define ECO_RULES
+.PHONY: $(1)-src $(1) $(1)-synth $(1)-patch $(1)-route $(1)-final $(1)-views
+$(1)-src: $(2)/src/design.json
+$(2)/src/design.json: design.json eco/design_json.py $(4) $(wildcard rtl/*.sv tb/*.sv)
+	@rm -rf $(2)/src
+	@mkdir -p $(2)/src
+	cp -r rtl tb $(2)/src/
+	@for patch_file in $(4); do \
+	  echo "$(1)-src: applying $$$$patch_file"; \
+	  patch -s -p1 -d $(2)/src < $$$$patch_file || exit 1; \
 	done
-	python3 eco/design_json.py design.json $(ECO_SRC) > $@
+	python3 eco/design_json.py design.json $(2)/src > $$@
 
-# ECO 1: the patched RTL synthesized with the release's settings
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_BLOCK := $(FLOW_BLOCK)/eco1.tcl
-ECO_PREFIX = $(shell sed -n 's/^set eco(prefix) //p' $(ECO_BLOCK))
-.PHONY: eco1 eco1-synth eco1-patch eco1-route eco1-final eco1-views
-eco1: $(ECO_OUT)/final.gds
-eco1-synth: $(ECO_OUT)/synth.v
-$(ECO_OUT)/synth.inputs: $(ECO_SRC)/design.json $(TECH)/tech.tcl FORCE
-	@$(STAMP) $@ "QUEUE_DEPTH=$(QUEUE_DEPTH)" $(ECO_RTL) flow/lib/synth.tcl $(FLOW_BLOCK)/setup.tcl $(TECH)/tech.tcl
-$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.inputs
-	FLOW_OUT=$(ECO_OUT) FLOW_RTL="$(ECO_RTL)" yosys -q -l $(ECO_OUT)/synth.log -c flow/lib/synth.tcl
-	@grep -E " cells$$|Chip area" $(ECO_OUT)/synth.stat
+$(1): $(2)/final.gds
+$(1)-synth: $(2)/synth.v
+$(2)/synth.inputs: $(2)/src/design.json $(TECH)/tech.tcl FORCE
+	@$(STAMP) $$@ "QUEUE_DEPTH=$(QUEUE_DEPTH)" $(patsubst rtl/%,$(2)/src/rtl/%,$(RTL)) flow/lib/synth.tcl $(FLOW_BLOCK)/setup.tcl \
+	  $(TECH)/tech.tcl
+$(2)/synth.v: $(2)/synth.inputs
+	FLOW_OUT=$(2) FLOW_RTL="$(patsubst rtl/%,$(2)/src/rtl/%,$(RTL))" yosys -q -l $(2)/synth.log -c flow/lib/synth.tcl
+	@grep -E " cells$$$$|Chip area" $(2)/synth.stat
 
-# registers and cones that differ from the release's synthesis, and their copy
-eco1-patch: $(ECO_OUT)/patch.tcl
-$(ECO_OUT)/patch.inputs: $(ECO_OUT)/synth.v $(OUT)/final.v FORCE
-	@$(STAMP) $@ "PREFIX=$(ECO_PREFIX)" $(OUT)/synth.v $(ECO_OUT)/synth.v $(OUT)/final.v flow/lib/eco_cones.py $(TECH)/tech.tcl
-$(ECO_OUT)/patch.tcl: $(ECO_OUT)/patch.inputs
-	set -o pipefail; python3 flow/lib/eco_cones.py --old $(OUT)/synth.v --new $(ECO_OUT)/synth.v --layout $(OUT)/final.v --prefix $(ECO_PREFIX) \
-	  --liberty $$(sed -n 's/^set tech(libs,SS) //p; s/^set tech(macro_lib) //p' $(TECH)/tech.tcl | tr -d '{}') --out $@ \
-	  | tee $(ECO_OUT)/patch.log
+# registers and cones that differ from the start's synthesis, and their copy
+$(1)-patch: $(2)/patch.tcl
+$(2)/patch.inputs: $(2)/synth.v $(3)/final.v FORCE
+	@$(STAMP) $$@ "PREFIX=$$(shell sed -n 's/^set eco(prefix) //p' $(5))" $(3)/synth.v $(2)/synth.v $(3)/final.v \
+	  flow/lib/eco_cones.py $(TECH)/tech.tcl
+$(2)/patch.tcl: $(2)/patch.inputs
+	set -o pipefail; python3 flow/lib/eco_cones.py --old $(3)/synth.v --new $(2)/synth.v --layout $(3)/final.v \
+	  --prefix $$(shell sed -n 's/^set eco(prefix) //p' $(5)) \
+	  --liberty $$$$(sed -n 's/^set tech(libs,SS) //p; s/^set tech(macro_lib) //p' $(TECH)/tech.tcl | tr -d '{}') --out $$@ \
+	  | tee $(2)/patch.log
 
-# the patch copied into release 1.2's final database, placed in the fill and routed; a try that ends with exit 3
+# the patch copied into the start's final database, placed in the fill and routed; a try that ends with exit 3
 # named a net whose pin lost its access points, and the next try routes it too
-ECO_ENV := FLOW_OUT=$(ECO_OUT) FLOW_START=$(OUT)/final.odb FLOW_START_CHAINS=$(OUT)/scan_chains.txt FLOW_ECO=$(ECO_BLOCK)
-eco1-route: $(ECO_OUT)/route.odb
-$(ECO_OUT)/route.inputs: $(ECO_OUT)/patch.tcl $(OUT)/final.odb FORCE
-	@$(STAMP) $@ "" $(OUT)/final.odb $(OUT)/scan_chains.txt $(ECO_OUT)/patch.tcl $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl \
-	  flow/lib/eco_patch.tcl flow/lib/functional_eco.tcl $(ECO_BLOCK)
-$(ECO_OUT)/route.odb $(ECO_OUT)/route.spef $(ECO_OUT)/scan_chains.txt &: $(ECO_OUT)/route.inputs
-	@rm -f $(ECO_OUT)/reports/route_retry_nets.txt
+$(1)-route: $(2)/route.odb
+$(2)/route.inputs: $(2)/patch.tcl $(3)/final.odb FORCE
+	@$(STAMP) $$@ "" $(3)/final.odb $(3)/scan_chains.txt $(2)/patch.tcl $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl \
+	  flow/lib/eco_patch.tcl flow/lib/functional_eco.tcl $(5)
+$(2)/route.odb $(2)/route.spef $(2)/scan_chains.txt &: $(2)/route.inputs
+	@rm -f $(2)/reports/route_retry_nets.txt
 	@for attempt in 1 2 3 4 5 6; do \
-	  $(ECO_ENV) $(OPENROAD) flow/lib/functional_eco.tcl > $(ECO_OUT)/route.log 2>&1; status=$$?; \
-	  grep "^flow:" $(ECO_OUT)/route.log; \
-	  [ $$status -eq 3 ] || break; \
+	  FLOW_OUT=$(2) FLOW_START=$(3)/final.odb FLOW_START_CHAINS=$(3)/scan_chains.txt FLOW_ECO=$(5) \
+	    $(OPENROAD) flow/lib/functional_eco.tcl > $(2)/route.log 2>&1; status=$$$$?; \
+	  grep "^flow:" $(2)/route.log; \
+	  [ $$$$status -eq 3 ] || break; \
 	done; \
-	[ $$status -eq 0 ] || { tail -20 $(ECO_OUT)/route.log; exit 1; }
+	[ $$$$status -eq 0 ] || { tail -20 $(2)/route.log; exit 1; }
 
 # timing of the new cells on the extracted routes, fill and the final database
-eco1-final: $(ECO_OUT)/final.odb
-$(ECO_OUT)/final.inputs: $(ECO_OUT)/route.odb FORCE
-	@$(STAMP) $@ "" $(ECO_OUT)/route.odb $(ECO_OUT)/route.spef $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl flow/lib/eco_patch.tcl \
-	  flow/lib/functional_eco_final.tcl $(ECO_BLOCK)
-$(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v &: $(ECO_OUT)/final.inputs
-	$(ECO_ENV) $(OPENROAD) flow/lib/functional_eco_final.tcl > $(ECO_OUT)/final.log 2>&1 || (tail -20 $(ECO_OUT)/final.log; exit 1)
-	@grep "^flow:" $(ECO_OUT)/final.log
+$(1)-final: $(2)/final.odb
+$(2)/final.inputs: $(2)/route.odb FORCE
+	@$(STAMP) $$@ "" $(2)/route.odb $(2)/route.spef $(FUNC_SDC) $(LIB_COMMON) flow/lib/timing.tcl flow/lib/eco_patch.tcl \
+	  flow/lib/functional_eco_final.tcl $(5)
+$(2)/final.odb $(2)/final.def $(2)/final.v &: $(2)/final.inputs
+	FLOW_OUT=$(2) FLOW_START=$(3)/final.odb FLOW_START_CHAINS=$(3)/scan_chains.txt FLOW_ECO=$(5) \
+	  $(OPENROAD) flow/lib/functional_eco_final.tcl > $(2)/final.log 2>&1 || (tail -20 $(2)/final.log; exit 1)
+	@grep "^flow:" $(2)/final.log
 
 # GDS of the patched layout
-$(ECO_OUT)/final.gds.inputs: $(ECO_OUT)/final.odb FORCE
-	@$(STAMP) $@ "" $(ECO_OUT)/final.def $(TECH)/tech.tcl flow/lib/stream.py $(LAYER_MAP)
-$(ECO_OUT)/final.gds: $(ECO_OUT)/final.gds.inputs
+$(2)/final.gds.inputs: $(2)/final.odb FORCE
+	@$(STAMP) $$@ "" $(2)/final.def $(TECH)/tech.tcl flow/lib/stream.py $(LAYER_MAP)
+$(2)/final.gds: $(2)/final.gds.inputs
 	klayout -zz -r flow/lib/stream.py -rd tech_file=$(LAYER_MAP) -rd setup=$(TECH)/tech.tcl -rd empty="$(EMPTY_CELLS)" \
-	  -rd def_file=$(ECO_OUT)/final.def -rd top=vlsu -rd out=$@ > $(ECO_OUT)/gds.log 2>&1 || (tail -20 $(ECO_OUT)/gds.log; exit 1)
-	@grep "^stream:" $(ECO_OUT)/gds.log
+	  -rd def_file=$(2)/final.def -rd top=vlsu -rd out=$$@ > $(2)/gds.log 2>&1 || (tail -20 $(2)/gds.log; exit 1)
+	@grep "^stream:" $(2)/gds.log
 
 # hand-off views of the patched layout
-eco1-views: $(addprefix $(ECO_OUT)/views/,$(VIEW_NAMES)) $(ECO_OUT)/views_logs/timing.pass $(ECO_OUT)/views_logs/lef.pass
-$(eval $(call VIEW_RULES,$(ECO_OUT)))
+$(1)-views: $(addprefix $(2)/views/,$(VIEW_NAMES)) $(2)/views_logs/timing.pass $(2)/views_logs/lef.pass
+$(call VIEW_RULES,$(2))
+endef
+
+# ECO 1 on release 1.2 adds the store bit of the error record. ECO 2 on ECO 1 sends a lost error's overrun on its own.
+ECO_OUT := build/vlsu_eco1
+ECO2_OUT := build/vlsu_eco2
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO2_PATCHES := $(ECO_PATCHES) eco/rtl2.patch $(wildcard eco/tb2.patch)
+$(eval $(call ECO_RULES,eco1,$(ECO_OUT),$(OUT),$(ECO_PATCHES),$(FLOW_BLOCK)/eco1.tcl))
+$(eval $(call ECO_RULES,eco2,$(ECO2_OUT),$(ECO_OUT),$(ECO2_PATCHES),$(FLOW_BLOCK)/eco2.tcl))
+.PHONY: eco-src
+eco-src: eco1-src
 
 # layout picture for the README
 image: runs/vlsu_layout.png
