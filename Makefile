@@ -301,21 +301,42 @@ runs/vlsu_eco1_layout.png: $(ECO_OUT)/final.gds $(ECO_OUT)/final.def flow/lib/pi
 	klayout -zz -r flow/lib/picture.py -rd gds=$(ECO_OUT)/final.gds -rd deff=$(ECO_OUT)/final.def \
 	  -rd lefs="$$(sed -n 's/^set tech(macro_lef) //p' $(TECH)/tech.tcl | tr -d '{}')" -rd out=$@
 
-# Full sign-off of release 1.2's layout and of ECO 1's, each from its GDS, then the own checks of each. The two
-# sign-off runs go side by side, each on half the threads.
-HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-signoff: $(OUT)/final.gds views $(ECO_OUT)/final.gds eco1-views
+# layout picture of ECO 2 for the README
+.PHONY: eco2-image
+eco2-image: runs/vlsu_eco2_layout.png
+runs/vlsu_eco2_layout.png: $(ECO2_OUT)/final.gds $(ECO2_OUT)/final.def flow/lib/picture.py
+	klayout -zz -r flow/lib/picture.py -rd gds=$(ECO2_OUT)/final.gds -rd deff=$(ECO2_OUT)/final.def \
+	  -rd lefs="$$(sed -n 's/^set tech(macro_lef) //p' $(TECH)/tech.tcl | tr -d '{}')" -rd out=$@
+
+# Sign-off of the delivered layout, ECO 2's, from its GDS, then its own checks
+.PHONY: signoff-all
+signoff: $(ECO2_OUT)/final.gds eco2-views
 	@test -f scripts/checks.mk || (echo "signoff: scripts/checks.mk is missing, the own checks cannot run"; exit 1)
 	@mkdir -p build/signoff
-	signoff run signoff/vlsu.toml -j $(HALF_THREADS) $(SIGNOFF_ARGS) > build/signoff/vlsu.log 2>&1 & release=$$!; \
-	  signoff run signoff/vlsu_eco1.toml -j $(HALF_THREADS) $(SIGNOFF_ARGS) > build/signoff/vlsu-eco1.log 2>&1 & eco=$$!; \
-	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; \
-	  tail -3 build/signoff/vlsu.log; tail -3 build/signoff/vlsu-eco1.log; \
-	  $(MAKE) --no-print-directory own-checks; checks=$$?; \
-	  $(MAKE) --no-print-directory own-checks-eco1; eco_checks=$$?; \
-	  echo "signoff: vlsu sign-off exit $$status, own checks exit $$checks"; \
-	  echo "signoff: vlsu-eco1 sign-off exit $$eco_status, own checks exit $$eco_checks"; \
-	  [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_checks -eq 0 ]
+	signoff run signoff/vlsu_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff/vlsu-eco2.log 2>&1; status=$$?; \
+	  tail -3 build/signoff/vlsu-eco2.log; \
+	  $(MAKE) --no-print-directory own-checks-eco2; checks=$$?; \
+	  echo "signoff: vlsu-eco2 sign-off exit $$status, own checks exit $$checks"; \
+	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# Sign-off of every layout in the chain, release 1.2, ECO 1 and ECO 2, side by side on a third of the threads each,
+# then the own checks of each
+THIRD_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+signoff-all: $(OUT)/final.gds views $(ECO_OUT)/final.gds eco1-views $(ECO2_OUT)/final.gds eco2-views
+	@test -f scripts/checks.mk || (echo "signoff-all: scripts/checks.mk is missing, the own checks cannot run"; exit 1)
+	@mkdir -p build/signoff
+	for config in vlsu vlsu_eco1 vlsu_eco2; do \
+	  signoff run signoff/$$config.toml -j $(THIRD_THREADS) $(SIGNOFF_ARGS) > build/signoff/$$config.log 2>&1 & \
+	  pids="$$pids $$config:$$!"; \
+	done; \
+	failed=""; \
+	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
+	for config in vlsu vlsu_eco1 vlsu_eco2; do tail -3 build/signoff/$$config.log; done; \
+	for target in own-checks own-checks-eco1 own-checks-eco2; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "signoff-all: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # own floorplan and scan checks on the placed design
 check-floorplan: $(OUT)/global_place.odb

@@ -12,7 +12,7 @@ CHECK_STAGES ?= place=$(CHECK_PLACE_DB) cts=$(CHECK_CTS_DB) global_route=$(CHECK
 CHECK_STAGE_MARGINS ?= yes
 CHECK_STAGE_REASON ?=
 
-.PHONY: own-checks own-checks-eco1 own-checks-selftest own-rc-fit own-correlation-classes
+.PHONY: own-checks own-checks-eco1 own-checks-eco2 own-checks-selftest own-rc-fit own-correlation-classes
 
 # run every own check, report each verdict, fail if any failed
 own-checks:
@@ -29,11 +29,16 @@ own-checks:
 	echo "own-checks: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-# The same checks on the layout of ECO 1, in a folder of their own. The stage margins judge the estimates of the
+# The same checks on the layout of each ECO, in a folder of their own. The stage margins judge the estimates of the
 # full flow's stages, which the ECO does not run again.
 own-checks-eco1:
 	@CHECK_OUT=build/checks/eco1 $(MAKE) --no-print-directory own-checks CHECK_FINAL_DB=build/vlsu_eco1/final.odb \
 	  CHECK_CHAINS=build/vlsu_eco1/scan_chains.txt CHECK_STAGE_MARGINS=no \
+	  CHECK_STAGE_REASON="the ECO reruns none of the full flow's stages, whose estimates the margins judge"
+
+own-checks-eco2:
+	@CHECK_OUT=build/checks/eco2 $(MAKE) --no-print-directory own-checks CHECK_FINAL_DB=build/vlsu_eco2/final.odb \
+	  CHECK_CHAINS=build/vlsu_eco2/scan_chains.txt CHECK_STAGE_MARGINS=no \
 	  CHECK_STAGE_REASON="the ECO reruns none of the full flow's stages, whose estimates the margins judge"
 
 # Layer RC fitted to the extraction of the final layout. The flow sources flow/vlsu/layer_rc.tcl, written so:

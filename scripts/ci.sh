@@ -35,17 +35,17 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# release 1.2's RTL and bench, then ECO 1's patched copy with its mutants and coverage
-eco_design=build/vlsu_eco1/src/design.json
+# release 1.2's RTL and bench, then the delivered copy with both ECOs' patches, its mutants and coverage
+eco_design=build/vlsu_eco2/src/design.json
 step lock_design_bench signoff_step signoff/vlsu.toml build/signoff/ci-function --only lock,design,bench
-step eco1_sources make eco-src
-step eco1_lock_design_bench_mutants_coverage signoff_step signoff/vlsu_eco1.toml build/signoff/ci-eco1-function \
+step eco2_sources make eco2-src
+step eco2_lock_design_bench_mutants_coverage signoff_step signoff/vlsu_eco2.toml build/signoff/ci-eco2-function \
   --only lock,design,bench,mutants,coverage
 step xcheck scripts/xcheck.sh
-step eco1_xcheck scripts/xcheck.sh build/vlsu_eco1/src/rtl build/vlsu_eco1/xcheck
+step eco2_xcheck scripts/xcheck.sh build/vlsu_eco2/src/rtl build/vlsu_eco2/xcheck
 step xcheck_selftest scripts/xcheck_selftest.sh
-step eco1_held_check env DESIGN_JSON=$eco_design CHECK_THREADS="$THREADS" scripts/held_check.sh
-step eco1_held_check_selftest env DESIGN_JSON=$eco_design CHECK_THREADS="$THREADS" scripts/held_check_selftest.sh
+step eco2_held_check env DESIGN_JSON=$eco_design CHECK_THREADS="$THREADS" scripts/held_check.sh
+step eco2_held_check_selftest env DESIGN_JSON=$eco_design CHECK_THREADS="$THREADS" scripts/held_check_selftest.sh
 step flow_to_global_place make ci-flow THREADS="$THREADS"
 step floorplan_check_selftest make test-checks THREADS="$THREADS"
 step flow_guards make test-flow-guards THREADS="$THREADS"

@@ -106,7 +106,7 @@ build = "make eco2-src"
 command = "env DESIGN_JSON=build/vlsu_eco2/src/design.json scripts/held_check.sh"
 says = "held data changed"
 
-# The held-data check on the patched copy must cover the new record bit.
+# The held-data check on the patched copy must cover the record's top bit.
 [[fault]]
 name = "eco2_held_bit65"
 build = "make eco2-src && patch -s -p1 -d build/vlsu_eco2/src < tests/cases/held_data_bit65.patch"
@@ -117,6 +117,24 @@ says = "held data changed"
 [[fault]]
 name = "eco2_store_stuck"
 build = "make eco2-src && patch -s -p1 -d build/vlsu_eco2/src < tests/cases/eco2_store_stuck.patch"
+fails = "bench"
+
+# The bench must catch a pending overrun that waits for the next error, and an overrun-only record taken as an
+# error record.
+[[fault]]
+name = "eco2_overrun_unsent"
+build = "make eco2-src && patch -s -p1 -d build/vlsu_eco2/src < tests/cases/eco2_overrun_unsent.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_valid"
+build = "make eco2-src && patch -s -p1 -d build/vlsu_eco2/src < tests/cases/eco2_overrun_valid.patch"
+fails = "bench"
+
+# A core reset drops a pending overrun with the other error events it ends.
+[[fault]]
+name = "eco2_overrun_kept_in_reset"
+build = "make eco2-src && patch -s -p1 -d build/vlsu_eco2/src < tests/cases/eco2_overrun_kept_in_reset.patch"
 fails = "bench"
 
 # Hold at FF keeps the flow's 6 ps for flat timing at the chip, where hold inside a block reads 4 to 6 ps worse.
