@@ -229,8 +229,12 @@ Stages
      - hand-off views (*Saltmarsh-VLSU integration notes*)
    * - ``signoff``
      - ``build/signoff``
-     - release 1.2 and ECO 1 built to their views, the sign-off command on both configurations side by side, then
-       ``make own-checks`` and ``make own-checks-eco1``
+     - release 1.2, ECO 1 and ECO 2 built, ECO 2's views, the sign-off command on the delivered layout (ECO 2's), then
+       ``make own-checks-eco2``
+   * - ``signoff-all``
+     - ``build/signoff``
+     - every layout of the chain built to its views, the sign-off command on the three configurations side by side,
+       then the own checks of each
 
 Every database is written to ``FLOW_OUT`` with the stage's log beside it, and the stage prints its ``flow:`` lines at
 the end. CI builds only to ``global_place``, so a guard that fails there (an unconstrained endpoint, a constraint that
@@ -294,8 +298,10 @@ Functional ECO
 
 A late change of function is made on the released routed database, so that every other cell, wire and clock branch
 stays where sign-off passed it. No tool computes the patch, so the library finds it from two syntheses of the same
-script: the release's and that of the patched RTL. ECO 1 (*Saltmarsh-VLSU specification*, section ECO 1, release 1.3)
-is the first, and its targets run in this order.
+script: the start's and that of the patched RTL. ECO 1 (*Saltmarsh-VLSU specification*, section ECO 1, release 1.3)
+starts from release 1.2, and ECO 2 (section ECO 2, release 1.4) from ECO 1, with ECO 1's patches applied before its
+own. The macro ``ECO_RULES`` of the Makefile gives each ECO the same targets, which run in this order (shown for
+ECO 1, with ``eco2-`` and ``build/vlsu_eco2`` for ECO 2).
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +310,10 @@ is the first, and its targets run in this order.
    * - Target
      - Output in ``build/vlsu_eco1``
      - Work
-   * - ``eco-src``
+   * - ``eco1-src`` (also ``eco-src``)
      - ``src/``, ``src/design.json``
-     - ``rtl/`` and ``tb/`` copied and the patches of ``eco/`` applied, the design description pointed at the copy
+     - ``rtl/`` and ``tb/`` copied and the ECO's patches of ``eco/`` applied in order, the design description pointed
+       at the copy
    * - ``eco1-synth``
      - ``synth.v``
      - the patched RTL through ``flow/lib/synth.tcl`` with the release's settings
@@ -315,7 +322,7 @@ is the first, and its targets run in this order.
      - registers and cones that differ (``flow/lib/eco_cones.py``)
    * - ``eco1-route``
      - ``route.odb``, ``route.spef``, ``scan_chains.txt``
-     - the patch copied into release 1.2's ``final.odb``, clocks, scan, placement in the fill, hold on the new cells,
+     - the patch copied into the start's ``final.odb``, clocks, scan, placement in the fill, hold on the new cells,
        the changed nets routed (``flow/lib/functional_eco.tcl``)
    * - ``eco1-final``
      - ``final.odb``, ``final.def``, ``final.v``
@@ -338,21 +345,22 @@ the layout also gives, where both values occur often enough to tell functions ap
 left out. A match by simulation is not a proof, so the sign-off equivalence check, with ``files.synth`` set to the new
 synthesis, proves the patched layout against the new RTL.
 
-``functional_eco.tcl`` uses the procedures of ``flow/lib/eco_patch.tcl``. Added flops become scan flops. Each joins
-the clock net and scan enable net of the register that the block names beside it in ``flow/NAME/eco1.tcl``, after the
-script has checked that both are clocked from the same port or clock gate in their syntheses, and follows that
-register in its scan chain, taking the link that fed its successor. Gates that drive nothing after the change are
-removed. New cells are placed in the fill nearest to the mean of the cells on their data nets, with ``eco(pad_sites)``
-of fill left on each side so that no neighbour's pin loses its access points, and no start cell moves. Hold on the new
-cells is estimated after placement and repaired, if it misses ``eco(hold_margin)``, with every other cell and net
-dont-touch. The nets whose pins changed are then routed again from an incremental global route, with the same retry
-on DRT-1231 as the release's final stage. The database is written before extraction, which drops the router's
-patches. ``functional_eco_final.tcl`` fails when a new cell's input misses setup or the final 6 ps hold margin on the
-extracted routes, and otherwise fills the gaps and writes the final database.
+``functional_eco.tcl`` uses the procedures of ``flow/lib/eco_patch.tcl``. Added flops become scan flops. Each joins the
+clock net and scan enable net of the register that the block names beside it in ``flow/NAME/ecoN.tcl``, after the script
+has checked that both are clocked from the same port or clock gate in their syntheses, and follows that register in its
+scan chain, taking the link that fed its successor. Gates that drive nothing after the change are removed. New cells are
+placed in the fill nearest to the mean of the cells on their data nets, with ``eco(pad_sites)`` of fill left on each
+side so that no neighbour's pin loses its access points, and no start cell moves. Hold on the new cells is estimated
+after placement and repaired, if it misses ``eco(hold_margin)``, with every other cell and net dont-touch. The nets
+whose pins changed are then routed again from an incremental global route, with the same retry on DRT-1231 as the
+release's final stage. The database is written before extraction, which drops the router's patches.
+``functional_eco_final.tcl`` fails when a new cell's input misses setup or the final 6 ps hold margin on the extracted
+routes, and otherwise fills the gaps and writes the final database.
 
-For another change, write ``flow/NAME/ecoN.tcl`` with the prefix of the new cells' names, the register beside each
-added flop, the padding and the hold margins, put the patches in ``eco/``, and give the change a sign-off
-configuration with a ``[frozen]`` table whose start is the released ``final.odb`` and goals for ``cells_added``,
-``cells_moved`` and ``nets_rerouted``. The script handles added registers, changed register, clock gate and macro
-inputs, and ties. It stops on a removed register, a changed cell type or an output port whose value changes, since a
-patch of those needs a port or structure change that a metal and placement ECO does not cover.
+For another change, write ``flow/NAME/ecoN.tcl`` with the prefix of the new cells' names, the register beside each added
+flop, the padding and the hold margins, put the patches in ``eco/``, call ``ECO_RULES`` with the ECO's name, folder,
+start folder, patch list and that file, and give the change a sign-off configuration with a ``[frozen]`` table whose
+start is the start's ``final.odb`` and goals for ``cells_added``, ``cells_moved`` and ``nets_rerouted``. The script
+handles added registers, changed register, clock gate and macro inputs, and ties. It stops on a removed register, a
+changed cell type or an output port whose value changes, since a patch of those needs a port or structure change that a
+metal and placement ECO does not cover.

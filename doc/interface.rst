@@ -290,9 +290,10 @@ Dispatch and completion
 
 An operation is handed over at a rising edge of ``clk`` when ``disp_valid`` and ``disp_ready`` are both high, and
 ``disp_op`` is sampled then. ``disp_ready`` is a register ANDed with ``rst_n`` and does not depend on ``disp_valid``.
-It is low while the input stage and the operation queue are both full, while the oldest store whose beats the cache
-has not all accepted is 48 or more stores behind the newest store accepted, and while the core domain is in reset.
-It rises again in the second cycle after the cache accepts that store's last beat.
+It is low while ``QUEUE_DEPTH`` operations are held, each from the cycle after its handover to the cycle before its
+completion. It is also low while the oldest store whose beats the cache has not all accepted has 47 or more stores
+behind it that were handed over at least three cycles earlier, and it then rises again in the second cycle after the
+cache accepts that store's last beat. It is low while the core domain is in reset.
 
 Each operation handed over completes exactly once, in the order it was handed over, with ``disp_cmp_valid`` high for
 one cycle together with its tag and code. At most one operation completes a cycle. Completions come in the cycle after
@@ -321,8 +322,11 @@ A barrier in the core waits for it to be high.
      - 3
    * - first register reads of a store at ``rf_rd0`` and ``rf_rd1``
      - 3
-   * - first write beat of a store at ``dc_wreq``
+   * - first write beat at ``dc_wreq`` of a one-beat store of one or two registers. Each further beat and a second
+       read cycle (registers 2 and 3) add one
      - 10
+   * - completion at ``disp_cmp`` of an operation with code 1 or 2
+     - 4
 
 Cache reads
 -----------
@@ -335,11 +339,12 @@ within a load.
 A load's requests go out one a cycle, and each of its lines differs from the first in ``addr[11:5]`` only, because no
 executed span crosses a page.
 
-The id of a request is the slot of the load beat buffer that its response fills. A slot is awaited from the cycle after
-its request is accepted until its response is at the port. Slots are given out in order around the ring of 64, and a
+The id of a request is the slot of the load beat buffer that its response fills. A slot is awaited from the cycle its
+request is accepted until its response is at the port. Slots are given out in order around the ring of 64, and a
 slot is given out again only after its response has arrived and been used, so no two awaited requests share an id. A
-request counts against the read limit from the cycle it is presented until the cycle after its response is at the
-port. The unit presents a new request only while fewer than ``RD_LIMIT`` + 1 requests count (section Registers).
+request counts against the read limit from the cycle it is presented through the cycle after its response is at the
+port. The unit presents a new request only in the cycle after one in which fewer than ``RD_LIMIT`` + 1 requests count
+(section Registers).
 
 ``dc_rresp`` has no ready. A response is taken in each cycle in which ``dc_rresp_valid`` is high, and its id names the
 request it answers. Responses may come in any order.
@@ -369,8 +374,8 @@ Register-file reads
 
 A read is at the port when ``rf_rdN_en`` is high. If ``rf_rdN_en`` is high in cycle t, the register file returns the
 register on ``rf_rdN_data`` in cycle t + 2, with every write that was at the port before cycle t. A store reads
-registers 0 and 1 together and registers 2 and 3 in the next cycle, and reads only registers r < n. ``rf_rdN_data`` is
-ignored in the cycles that do not answer a read.
+registers 0 and 1 together and registers 2 and 3 in the next cycle (``rf_rd0`` carries registers 0 and 2, ``rf_rd1``
+registers 1 and 3), and reads only registers r < n. ``rf_rdN_data`` is ignored in the cycles that do not answer a read.
 
 APB
 ---
@@ -498,13 +503,30 @@ An error record is made when an operation completes with a nonzero code and when
 registers hold the operation's address, and 0 for a dropped response. ``STORE`` is the operation word's ``store`` bit,
 so it is 1 for every store form (ST1 to ST4 and the single-lane stores) whatever the completion code, a store with a
 reserved encoding or a page crossing included. Like ``CODE`` and ``TAG``, it resets to 0, changes only when a record is
-stored and stays readable after ``ERR_VALID`` is cleared. In release 1.2 and earlier bit 3 reads as 0. When a record reaches the register block with
-``ERR_VALID`` clear, it is stored and ``ERR_VALID`` is set, together with ``ERR_OVERRUN`` when the record carries the
-overrun bit. When ``ERR_VALID`` is already set, the held record stays and ``ERR_OVERRUN`` is set. Clearing
-``ERR_VALID`` leaves the record readable until the next one is stored. Records take a few ``apb_clk`` cycles to cross
-from the core domain, and an error that finds the previous record still in transfer is counted only as an overrun,
-carried by the next record that is sent. When a retire error and a dropped response come in one cycle, the retire
-error is sent with its overrun bit set.
+stored and stays readable after ``ERR_VALID`` is cleared. In release 1.2 and earlier bit 3 reads as 0. When an error
+record reaches the register block with ``ERR_VALID`` clear, it is stored and ``ERR_VALID`` is set, together with
+``ERR_OVERRUN`` when the record carries the overrun bit. When ``ERR_VALID`` is already set, the held record stays and
+``ERR_OVERRUN`` is set. Clearing ``ERR_VALID`` leaves the record readable until the next one is stored.
+
+An error that finds the previous record still held or in transfer in the core domain is not recorded, and the core
+domain keeps it as a pending overrun. The next record sent carries it, and if no error comes first, a record that
+carries only the overrun is sent as soon as the crossing is idle. That record sets ``ERR_OVERRUN``, stores nothing and
+leaves ``ERR_VALID`` as it is. If ``ERR_VALID`` is clear when it arrives, ``STATUS`` shows ``ERR_OVERRUN`` with
+``ERR_VALID`` clear, and ``ERR_INFO`` and the address registers still hold the last record stored. A retire error and a
+dropped response come in one cycle when the response was at the port two cycles before the operation's completion.
+The retire error is then sent with its overrun bit set, and the drop is not recorded.
+
+The crossing times are bounded as follows. A write to ``STATUS`` that holds a record off adds its own length to the
+three bounds of error records.
+
+* A record is stored at most 4 ``apb_clk`` and 3 ``clk`` cycles after the completion or dropped response that makes
+  it.
+* After sending a record, the core domain sends no other for at most 8 ``apb_clk`` and 8 ``clk`` cycles.
+* A pending overrun sets ``ERR_OVERRUN`` at most 12 ``apb_clk`` and 10 ``clk`` cycles after the completion or dropped
+  response whose error was lost.
+* The core takes a ``CONFIG`` value at most 1 ``apb_clk`` and 4 ``clk`` cycles after a write that finds the
+  configuration handshake idle, and ``CFG_PENDING`` falls at most 8 ``apb_clk`` and 8 ``clk`` cycles after that
+  write.
 
 
 Requests that meet
@@ -543,8 +565,8 @@ The table gives the outcome wherever two requests can meet on one address or res
        record with ``DROP`` set and ``SLOT`` equal to its id. A response for a slot that is awaited is always taken as
        that slot's data, so the cache must not send a second response after the slot has been given out again.
    * - A response at the port in the cycle its request is accepted
-     - The slot is not yet awaited, so the response is dropped and logged. The cache answers no earlier than the
-       next cycle.
+     - The slot is already awaited, so the response is taken as its data, and a later response for the slot is
+       dropped and logged. The cache answers no earlier than the next cycle.
    * - An APB write to ``CONFIG`` while a configuration handshake is busy
      - ``CONFIG`` takes the new value at once and ``CFG_PENDING`` stays high. The value in transfer is not disturbed.
        When the handshake is idle, the value then in ``CONFIG`` is sent, so of several writes only the last one is
@@ -553,9 +575,13 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Operations carry on unchanged. The new read limit acts from the cycle the core takes it and governs only new
        requests.
    * - A write to ``STATUS`` while a record arrives
-     - The record waits until the access phase has ended and is then stored, so ``ERR_VALID`` ends set.
-   * - A retire error and a dropped response in one cycle
+     - The record waits until the access phase has ended and then takes effect, so an error record leaves
+       ``ERR_VALID`` set and a record of an overrun alone leaves ``ERR_OVERRUN`` set.
+   * - A retire error and a dropped response in one cycle (section Registers)
      - The retire error is recorded with ``ERR_OVERRUN`` and the drop is not recorded.
+   * - An error while the previous record is held or in transfer, and no later error
+     - ``ERR_OVERRUN`` is set once the crossing is idle. ``ERR_VALID`` and the stored record do not change. A clear
+       of ``ERR_OVERRUN`` before the overrun arrives is followed by ``ERR_OVERRUN`` set again.
    * - An APB access during ``apb_rst_n``
      - ``apb_pready`` is low, so the access waits. It completes after the APB reset is released, against the reset
        values.
@@ -592,12 +618,13 @@ holds for each reset alone and for both together.
        partly written. The cache is reset with ``rst_n``, so no response to a request from before the reset arrives
        after it. The register file is not touched after the reset. The core's read limit returns to 64 requests, and
        the APB side resends ``CONFIG`` once it sees ``CORE_RESET`` fall, with ``CFG_PENDING`` high until the core takes
-       it. The APB registers keep their values. An error event lost to the reset is not recorded. A register write at
-       the port in the cycle in which ``rst_n`` falls may or may not be taken.
+       it. The APB registers keep their values. An error event lost to the reset is not recorded, and a pending overrun
+       that has not been sent is dropped. A register write at the port in the cycle in which ``rst_n`` falls may or may
+       not be taken.
    * - ``apb_rst_n`` alone
      - The APB registers return to their reset values, and the reset ``CONFIG`` (64 requests) is sent to the core.
        Operations carry on. A record that the APB side had already taken is cleared with the registers. A record
-       still in transfer from the core is delivered after the APB domain leaves reset.
+       still in transfer from the core, or a pending overrun, is delivered after the APB domain leaves reset.
    * - both
      - Both domains return to their reset values. The first configuration sent after the release is the reset value.
 
@@ -615,9 +642,11 @@ Dispatch
 
 * It hands over an operation only when each of its source registers is ready in the register file or is written by an
   older load in this unit that has not completed.
-* It never has two loads in flight with one destination register. A load is in flight from its handover until its
-  completion. If this is broken, the register's contents and the data of stores that read it are undefined.
+* It never has two loads in flight with one destination register. A load is in flight from the cycle of its handover to
+  the cycle before its completion, so a load with the same destination may be handed over in the completion cycle. If
+  this is broken, the register's contents and the data of stores that read it are undefined.
 * A single-lane load keeps the other bytes of its registers, so dispatch names the physical registers that hold them.
+* A load names a different physical register for each r < n.
 
 Register file
 -------------

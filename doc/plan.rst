@@ -480,14 +480,15 @@ queue entry, allocated at issue, holds the line address, offset, length, beat co
 counts until the cache accepts the last beat. The buffer holds data only, and each beat's mask is computed at drain
 from the offset and length.
 
-The drain takes the oldest entry of the store address queue whose beats are all in the buffer and whose older loads
-have had all their read requests accepted. Each entry keeps that second condition once it has become true, because
-the count it is compared with wraps after 64 loads and a store can wait longer than that on a slow cache. The drain
-has one output register, which drives ``dc_wreq`` directly. The second place of the output queue is the macro's read
-data, which holds its value until the next read. A beat is read from its slot in the cycle the held beat moves to the
-output register, so ``dc_wreq_ready`` drives the buffer's read enable and the queue pointers in the same cycle. The
-first beat of a store can be at ``dc_wreq`` 8 cycles after the store path accepts it. Slots are freed as each beat is
-accepted. When the last beat is accepted, the entry is freed and the drained pulse follows one cycle later.
+The drain takes the oldest entry of the store address queue whose beats are all in the buffer and whose older loads have
+had all their read requests accepted. Each entry keeps that second condition once it has become true, because the count
+it is compared with wraps after 64 loads and a store can wait longer than that on a slow cache. The drain has one output
+register, which drives ``dc_wreq`` directly. The second place of the output queue is the macro's read data, which holds
+its value until the next read. A beat is read from its slot in the cycle the held beat moves to the output register, so
+``dc_wreq_ready`` drives the buffer's read enable and the queue pointers in the same cycle. The first beat of a one-beat
+store of one or two registers can be at ``dc_wreq`` 8 cycles after the store path accepts it. Each further beat and a
+second read cycle add one, so a one-beat store of four registers takes 9. Slots are freed as each beat is accepted. When
+the last beat is accepted, the entry is freed and the drained pulse follows one cycle later.
 
 Throughput
 ----------
@@ -591,8 +592,8 @@ The issue logic compares positions in program order with 7-bit counts that wrap 
 differences, so two counts must never lie 64 or more apart. The queue alone keeps loads within range, and each store
 address queue entry keeps its drain gate open once it has opened. A store held in the store address queue can fall
 behind without bound, though, because error stores complete at once and free their entries. Dispatch therefore stops
-(``disp_ready`` low) while the oldest store in the store address queue is 48 or more stores behind the newest one
-accepted. With the registered ready, at most 49 stores are accepted behind a held store, well inside the range.
+(``disp_ready`` low) by the store rule of *Saltmarsh-VLSU interface*, section Dispatch and completion. With the
+registered ready, at most 49 stores are accepted behind a held store, well inside the range.
 
 .. list-table::
    :header-rows: 1
@@ -809,6 +810,32 @@ AND gate, and the read path of bit 3 is that of bit 2 (``DROP``). The two new fl
 In run full8 the ECO found exactly these three flops and ``prdata[3]``, copied 9 gates and removed the 2 that fed
 only the old ``prdata[3]``. Chain 12 took both new ``clk`` flops (587 flops) and chain 15 holds 123.
 
+ECO 2, release 1.4
+------------------
+
+ECO 2 is made on ECO 1's final database in the same way, with its patches applied after ECO 1's. It mends the error
+crossing so that an error lost while a record is held or in transfer reaches ``ERR_OVERRUN`` without waiting for a
+later error (*Saltmarsh-VLSU interface*, section Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``vlsu_err_tx``
+     - The handshake is also started when the overrun flag is set, so a pending overrun goes out on its own in the
+       first cycle the handshake is idle. The flag now sets only on a retire error or a dropped response that finds
+       the handshake busy. The record's drop bit is the drop event itself, so a record sent for the flag alone has drop
+       0 and code 0.
+   * - ``vlsu_apb``
+     - A record with drop 0 and code 0 is not stored and does not set ``ERR_VALID``. It sets ``ERR_OVERRUN`` through
+       its overrun bit, as every record does.
+
+No register is added or removed. The change is the next state of three registers (the overrun flag, and
+``err_valid`` and the record fields' load enable in the register block) and the load enable of the held data of the
+error handshake, so no chain changes and the clock tree gains no sink.
+
 Memories
 ========
 
@@ -909,7 +936,7 @@ with ``apb_rst_n``. Each falls with the asynchronous assertion of its reset itse
 ready is a register that is low while the domain's synchronous reset is asserted and rises one cycle after it is
 released. The path from a reset port to its ready output therefore only ever falls, and it has no setup budget. Its
 constraint is a timing exception with this reason. The control unit's ready counts the input stage with the queue, so
-it falls only when both are full.
+the input stage and the queue hold at most ``QUEUE_DEPTH`` operations together.
 
 What each reset does at the ports, alone and together, is specified in *Saltmarsh-VLSU interface*, section Resets.
 
@@ -931,8 +958,10 @@ newest value follows once the handshake is idle.
 Error records go from the core to the APB domain by the same scheme. A record of 66 bits holds the store bit, an
 overrun bit, the drop bit, the code, the tag, the slot and the 48-bit address (65 bits, without the store bit, up to
 release 1.2). An error event that finds the core side busy is not sent. It sets an
-overrun flag that the next record carries. When a retire error and a dropped response come in one cycle, the retire
-error is sent and the drop counts as an overrun.
+overrun flag, which the next record carries. When the flag is set, no event comes and the handshake is idle, the core
+side sends a record that carries only the overrun, with the drop bit and the code 0, which no error record has. The
+register block sets ``ERR_OVERRUN`` from such a record without storing it or setting ``ERR_VALID``. When a retire
+error and a dropped response come in one cycle, the retire error is sent and the drop counts as an overrun.
 
 The held data registers of both handshakes are never reset. Each is reloaded only while its own request is low and
 its synchronized acknowledge is low, which means the far side has seen the previous request drop. A reset of either
@@ -1385,12 +1414,13 @@ from line 0 accepted after the count has run more than half the range past the s
 younger, passes the overlap compare, and reads the line before the store's beats reach the cache. At 7 bits the same
 case takes 64 error stores. The queue depth does not bound it, because completed stores leave the queue.
 
-The fix is the dispatch stop. ``disp_ready`` falls while the oldest store address queue entry is 48 or more stores
-behind the stores-accepted count. Because the ready is registered and the count follows the input stage, a few more
-stores can be accepted before the stop takes hold, which still leaves every store number in use within 64 of every
-load's recorded count. The stop costs nothing in normal traffic, since it needs 48 stores accepted while one store
-waits on the cache. It cannot deadlock, because the oldest entry drains on older loads' requests alone, and those loads
-are already in the unit. The drain condition of each entry is kept once true for the same reason on the load side.
+The fix is the dispatch stop (*Saltmarsh-VLSU interface*, section Dispatch and completion), which compares the oldest
+store address queue entry with the stores-accepted count. Because the ready is registered and the count follows the
+input stage, a few more stores can be accepted before the stop takes hold, which still leaves every store number in use
+within 64 of every load's recorded count. The stop costs nothing in normal traffic, since it needs 47 stores handed over
+while one store waits on the cache. It cannot deadlock, because the oldest entry drains on older loads' requests alone,
+and those loads are already in the unit. The drain condition of each entry is kept once true for the same reason on the
+load side.
 
 The testbench carries both counterexamples. Run ``errors`` holds a store in the store address queue with
 ``dc_wreq_ready`` low, sends 80 reserved stores and then a load of the store's line, and checks that dispatch stops
