@@ -140,7 +140,7 @@ $(1)/views/vlsu.gds: $(1)/final.gds
 	@mkdir -p $(1)/views
 	cp $$< $$@
 $(1)/views/vlsu.lef $(1)/views/vlsu.v $(1)/views/vlsu_ss.spef $(1)/views/vlsu_tt.spef $(1)/views/vlsu_ff.spef &: $(1)/final.odb \
-    flow/lib/views.tcl
+    flow/lib/views.tcl flow/lib/abstract.tcl
 	@mkdir -p $(1)/views $(1)/views_logs
 	FLOW_OUT=$(1) FLOW_VIEWS=layout $(OPENROAD) flow/lib/views.tcl > $(1)/views_logs/layout.log 2>&1 \
 	  || (tail -20 $(1)/views_logs/layout.log; exit 1)
@@ -171,9 +171,10 @@ VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_NAMES))
 views: $(VIEW_FILES) $(VIEW_LOGS)/timing.pass $(VIEW_LOGS)/lef.pass
 $(eval $(call VIEW_RULES,$(OUT)))
 
-# the view checks must fail on a model written with the port drivers and on a pin moved to the south edge
-.PHONY: test-views test-views-timing test-views-lef
-test-views: test-views-timing test-views-lef
+# the view checks must fail on a model written with the port drivers, on a pin moved to the south edge and on
+# abstracts that close or misstate the monitor keep-out
+.PHONY: test-views test-views-timing test-views-lef test-views-lef-keepout
+test-views: test-views-timing test-views-lef test-views-lef-keepout
 test-views-timing: $(VIEW_FILES)
 	@rm -rf $(VIEW_TESTS)/driven
 	@mkdir -p $(VIEW_TESTS)/driven/views
@@ -202,6 +203,30 @@ test-views-lef: $(VIEWS)/vlsu.lef $(OUT)/final.def
 	else \
 	  echo "test-views-lef: failed without the planted fault, see $$log"; tail -3 $$log; exit 1; \
 	fi
+test-views-lef-keepout: $(VIEWS)/vlsu.lef $(OUT)/final.odb $(OUT)/final.def
+	@mkdir -p $(VIEW_TESTS)
+	FAULT_DB=$(OUT)/final.odb FAULT_LEF=$(VIEWS)/vlsu.lef FAULT_OUT=$(VIEW_TESTS) $(OPENROAD) tests/cases/lef_keepout_faults.tcl \
+	  > $(VIEW_TESTS)/keepout_faults.log 2>&1 || (tail -20 $(VIEW_TESTS)/keepout_faults.log; exit 1)
+	@grep "^faults:" $(VIEW_TESTS)/keepout_faults.log
+	@failed=""; \
+	for fault in whole_die obstruction_unshaped shape_unblocked; do \
+	  case $$fault in \
+	    whole_die) pattern="FAIL keepout_open: obstructions below M5 over it: .*M1 M2 M3 M4";; \
+	    obstruction_unshaped) pattern="FAIL keepout_obstructions: [1-9][0-9]* .*, first M5 ";; \
+	    shape_unblocked) pattern="FAIL keepout_shapes: [1-9][0-9]* ";; \
+	  esac; \
+	  log=$(VIEW_TESTS)/keepout_$$fault.log; \
+	  if CHECK_LEF=$(VIEW_TESTS)/vlsu_$$fault.lef CHECK_DEF=$(OUT)/final.def $(OPENROAD) scripts/check_lef.tcl > $$log 2>&1; then \
+	    echo "test-views-lef-keepout: $$fault passed the check"; failed="$$failed $$fault"; \
+	  elif grep -q "$$pattern" $$log; then \
+	    echo "test-views-lef-keepout: $$fault caught: $$(grep "$$pattern" $$log | head -1)"; \
+	  else \
+	    echo "test-views-lef-keepout: $$fault failed without the planted fault, see $$log"; tail -3 $$log; \
+	    failed="$$failed $$fault"; \
+	  fi; \
+	done; \
+	echo "test-views-lef-keepout: not caught:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # Functional ECOs, each on the final database of the layout before it: the RTL and bench patches applied in order to
 # a copy, the copy synthesized with the release's settings, the changed cones found and copied into the start

@@ -65,9 +65,10 @@ asks for no driving cell. The constraints must also source the sign-off command'
 ``at_mean_arrival``, because the library's clock report calls its ``::clock_arrival::measure``. A query in the
 constraints that matches nothing stops the stage.
 
-The library assumes the kit's supply nets ``VDD`` and ``VSS`` and at least one macro. The scan ports and the RTL
-parameters are named in ``setup.tcl``. Every macro must be placed R0 or MY, and the floorplan stage
-sizes the rows that the macros cut from the height of the last macro it finds.
+The library assumes the kit's supply nets ``VDD`` and ``VSS`` and at least one macro. The views stage takes the
+block's placement blockage, if it has one, for a keep-out that the abstract leaves open below M5, and stops on a block
+with more than one. The scan ports and the RTL parameters are named in ``setup.tcl``. Every macro must be placed R0 or
+MY, and the floorplan stage sizes the rows that the macros cut from the height of the last macro it finds.
 
 
 The block's files

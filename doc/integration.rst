@@ -30,7 +30,8 @@ You build the views with ``make views``, which writes them to ``build/vlsu/views
      - the final layout with its filler cells. The eight macros are empty cells, because the kit ships no layout for
        them. No metal fill is inserted
    * - ``vlsu.lef``
-     - abstract with the pins and every used layer blocked over the block
+     - abstract with the pins. Every layer that the block uses is obstructed over the die, except over the monitor
+       keep-out (section Keep-out)
    * - ``vlsu.v``
      - the routed netlist with scan chains, without filler and tap cells
    * - ``vlsu_ss.spef``, ``vlsu_tt.spef``, ``vlsu_ff.spef``
@@ -48,9 +49,10 @@ so that no driver is counted into the arcs and your own drivers are timed instea
 their typical-only view, so every arc that passes a macro is an estimate.
 
 ``make views`` also times the ports of each model against flat timing of the routed netlist with its parasitics and
-fails where the two differ by more than 2 ps, and it reads the LEF back. On run full8 the largest difference over the
-5,698 port figures of each corner is 1.55 ps at SS, 1.45 ps at TT and 1.44 ps at FF, and every one of the 1,459
-signal pins lies on its planned edge and layer. The comparison runs without derates and without driving cells.
+fails where the two differ by more than 2 ps, and it reads the LEF back against the pin plan and, over the keep-out,
+against the wires of the DEF. On run full8 the largest difference over the 5,698 port figures of each corner is
+1.55 ps at SS, 1.45 ps at TT and 1.44 ps at FF, and every one of the 1,459 signal pins lies on its planned edge and
+layer. The comparison runs without derates and without driving cells.
 
 Each model holds a second clock-to-output arc with the earliest delays, which OpenSTA reads for hold. The two arcs
 differ only in their tables, so the second carries ``sdf_cond : "earliest"`` to keep OpenSTA from merging them.
@@ -124,9 +126,19 @@ Keep-out
 The monitor keep-out of 15.012 x 15.120 um has its lower-left corner at (133.380, 38.070) um from the die origin. It
 holds no cells and no wires below M5, and block signals may cross it on M5 to M7. The block's own M1 to M4 wires keep
 off a slightly wider box, from x = 133.370 to 148.420 um, so that no via of the block sits next to its west or east
-edge at less than the spacing rule. Note that the abstract of run full8 blocks M1 to M9 and the implant layers over the whole die, the keep-out included. A chip-level tool therefore sees no
-room for the monitor there, so you place the monitor by the coordinates above, not by the LEF. The block leaves M1 to
-M4 free only inside the keep-out, and how the monitor's own wires leave it is not planned by the block.
+edge at less than the spacing rule.
+
+The abstract shows the keep-out as the layout has it. Over the keep-out, no layer below M5 is obstructed (the implant
+layers, M1 to M4 and the cuts up to V4), so your router sees the monitor's own layers free. From M5 up, the abstract
+obstructs over the keep-out only the block's own wires, vias and supply straps, as drawn and merged for each layer,
+and the cuts of the block's vias on V5 and above, so your router sees which tracks above the monitor are free and
+keeps its spacing to the block's vias. The block's supply grid crosses the keep-out on M5 to M9. Outside the keep-out,
+every metal and implant layer that the block uses is obstructed over the whole die, so the monitor's wires can leave
+the keep-out only on free tracks from M5 up. The block does not plan that route.
+
+The abstract's outline stays one rectangle, because the kit's technology LEF defines no overlap layer, so a placer
+that checks overlaps still reports the monitor as overlapping the block. Place the monitor as a fixed instance at the
+coordinates above.
 
 
 Power

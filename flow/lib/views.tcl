@@ -16,6 +16,10 @@ file mkdir $views
 read_db $out/final.odb
 
 if {$part eq "layout"} {
+  # Write the abstract, open over the monitor keep-out, before the extraction, which drops the router's patches
+  # from the wires.
+  source $::env(FLOW_LIB)/abstract.tcl
+
   # extract the routed wires
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
@@ -29,9 +33,6 @@ if {$part eq "layout"} {
   file copy -force $views/${top}_ss.spef $views/${top}_tt.spef
   file copy -force $views/${top}_ss.spef $views/${top}_ff.spef
   flow_step "views: wrote ${top}_ss.spef, ${top}_tt.spef and ${top}_ff.spef"
-
-  # write the abstract with every used layer blocked
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
   # write the netlist without fill, decaps and taps
   set physical {}
