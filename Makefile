@@ -230,7 +230,8 @@ test-views-lef-keepout: $(VIEWS)/vlsu.lef $(OUT)/final.odb $(OUT)/final.def
 
 # Functional ECOs, each on the final database of the layout before it: the RTL and bench patches applied in order to
 # a copy, the copy synthesized with the release's settings, the changed cones found and copied into the start
-# database, placed in the fill and routed. Arguments: name, folder, start folder, patches, block settings.
+# database, placed in the fill and routed. Arguments: name, folder, start folder, patches, block settings, and the
+# netlist whose instance names the start's layout keeps (the release's synthesis, or an ECO's final netlist).
 define ECO_RULES
 .PHONY: $(1)-src $(1) $(1)-synth $(1)-patch $(1)-route $(1)-final $(1)-views
 $(1)-src: $(2)/src/design.json
@@ -256,11 +257,11 @@ $(2)/synth.v: $(2)/synth.inputs
 # registers and cones that differ from the start's synthesis, and their copy
 $(1)-patch: $(2)/patch.tcl
 $(2)/patch.inputs: $(2)/synth.v $(3)/final.v FORCE
-	@$(STAMP) $$@ "PREFIX=$$(shell sed -n 's/^set eco(prefix) //p' $(5))" $(3)/synth.v $(2)/synth.v $(3)/final.v \
+	@$(STAMP) $$@ "PREFIX=$$(shell sed -n 's/^set eco(prefix) //p' $(5))" $(6) $(2)/synth.v $(3)/final.v \
 	  flow/lib/eco_cones.py $(TECH)/tech.tcl
 $(2)/patch.tcl: $(2)/patch.inputs
-	set -o pipefail; python3 flow/lib/eco_cones.py --old $(3)/synth.v --new $(2)/synth.v --layout $(3)/final.v \
-	  --prefix $$(shell sed -n 's/^set eco(prefix) //p' $(5)) \
+	set -o pipefail; python3 flow/lib/eco_cones.py --old $(6) --new $(2)/synth.v --layout $(3)/final.v \
+	  --prefix $$(shell sed -n 's/^set eco(prefix) //p' $(5)) --scan-out $$(shell sed -n 's/^set block(scan_out) //p' $(FLOW_BLOCK)/setup.tcl) \
 	  --liberty $$$$(sed -n 's/^set tech(libs,SS) //p; s/^set tech(macro_lib) //p' $(TECH)/tech.tcl | tr -d '{}') --out $$@ \
 	  | tee $(2)/patch.log
 
@@ -308,8 +309,8 @@ ECO_OUT := build/vlsu_eco1
 ECO2_OUT := build/vlsu_eco2
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO2_PATCHES := $(ECO_PATCHES) eco/rtl2.patch $(wildcard eco/tb2.patch)
-$(eval $(call ECO_RULES,eco1,$(ECO_OUT),$(OUT),$(ECO_PATCHES),$(FLOW_BLOCK)/eco1.tcl))
-$(eval $(call ECO_RULES,eco2,$(ECO2_OUT),$(ECO_OUT),$(ECO2_PATCHES),$(FLOW_BLOCK)/eco2.tcl))
+$(eval $(call ECO_RULES,eco1,$(ECO_OUT),$(OUT),$(ECO_PATCHES),$(FLOW_BLOCK)/eco1.tcl,$(OUT)/synth.v))
+$(eval $(call ECO_RULES,eco2,$(ECO2_OUT),$(ECO_OUT),$(ECO2_PATCHES),$(FLOW_BLOCK)/eco2.tcl,$(ECO_OUT)/final.v))
 .PHONY: eco-src
 eco-src: eco1-src
 

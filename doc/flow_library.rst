@@ -346,6 +346,21 @@ the layout also gives, where both values occur often enough to tell functions ap
 left out. A match by simulation is not a proof, so the sign-off equivalence check, with ``files.synth`` set to the new
 synthesis, proves the patched layout against the new RTL.
 
+The old netlist must carry the instance names of the start's layout. For ECO 1 that is the release's synthesis, whose
+gates the layout keeps by name and function. After an ECO the next synthesis of the earlier patch names its gates
+afresh, so ECO 2 compares against ECO 1's final netlist itself. Its scan flops then stand for the plain flops of the
+synthesis (scan input and enable left out, cell size and threshold voltage ignored), clocks are compared by value
+through the tree's buffers, and the scan outputs, which only the layout's chains drive, are left out. A register that
+synthesis names after another flop kind (``record_drop$_DFFE_PP_`` becoming ``record_drop$_SDFFCE_PP0P_`` when its
+next state changes) keeps its old name when the stem, cell and clock match one to one.
+
+A changed load enable shows at the input of every register it loads, and a copy of each input cone would add a gate
+per register. Before copying, the script therefore looks in each changed input's old cone, six gates deep, for a net
+that reaches two or more changed inputs, and tries to force it to a net of the new cone, or its inverse. Where every
+register input and output port that the forced net reaches then equals the new synthesis, the patch drives that net
+anew: its loads move to the new source, and the old driver, left without load, is swept with the other dead gates.
+Nets in the fanout of a net driven anew are not reused for the copies.
+
 ``functional_eco.tcl`` uses the procedures of ``flow/lib/eco_patch.tcl``. Added flops become scan flops. Each joins the
 clock net and scan enable net of the register that the block names beside it in ``flow/NAME/ecoN.tcl``, after the script
 has checked that both are clocked from the same port or clock gate in their syntheses, and follows that register in its

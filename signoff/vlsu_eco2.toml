@@ -10,14 +10,20 @@ synth = "build/vlsu_eco2/synth.v"
 odb = "build/vlsu_eco2/final.odb"
 gds = "build/vlsu_eco2/final.gds"
 
-# Release 1.2's final database is the start. The three added flops join the clock tree, and the two gates that fed
-# only apb_prdata[3] before the change drive nothing after it and are removed. Fill cells under the new cells give
-# way to them, and no other cell moves.
+# ECO 1's final database is the start. The change adds no register, so the clock tree and the scan chains stay as
+# they are. The 53 gates listed drive nothing after the change (the old load enables of the error record's held data
+# and register fields, with their buffers, and the old input cones of the registers whose inputs were copied) and are
+# removed. Fill cells under the new cells give way to them, and no other cell moves.
 [frozen]
 start = "build/vlsu_eco1/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["err_store$_DFF_P_", "u_apb.err_store$_SDFFE_PP0P_", "u_apb.record_store$_SDFFCE_PN0P_", "_66627_", "_66628_"]
-reason = "the flops that hold the store bit in the retire stage, the error sender and the register block are new sinks of the tree; _66627_ and _66628_ formed the old input of apb_prdata[3] and have no load after the change"
+except = ["_64221_", "_64223_", "_64231_", "_64233_", "_64240_", "_64242_", "_64248_", "_64250_", "_64259_",
+  "_64263_", "_64265_", "_64267_", "_64271_", "_64273_", "_64275_", "_64277_", "_64279_", "_64282_", "_64286_",
+  "_64290_", "_64292_", "_64296_", "_64298_", "_64300_", "_64305_", "_64309_", "_64315_", "_64323_", "_64331_",
+  "_64333_", "_64335_", "_64337_", "_64339_", "_64343_", "_64344_", "_64345_", "_64346_", "_64347_", "_64348_",
+  "_67049_", "_68307_", "_68309_", "_68812_", "_70925_", "_70926_", "_73217_", "_73218_", "_73219_", "_73307_",
+  "eco1_2", "hold8457", "input3023", "place1654"]
+reason = "gates left without load when the load enables of the error record's held data and register fields were driven anew and the changed registers' inputs were connected to copies of their new cones"
 
 # Supply feed points: every crossing of an M9 main strap with an M8 main strap of the same net, where the core's
 # grid lands on the block's supply pins. The points follow the grid's 19.44 um pitch from the die origin, so a
@@ -146,16 +152,17 @@ min = 0.006
 figure = "hold_slack_shift_FF_ns"
 min = 0.006
 
-# The ECO's own targets, from the cone that flow/lib/eco_cones.py found before the run: 3 registers and 9 gates are
-# copied, 2 gates are left without load, and 40 nets change pins (12 new, 28 old). The router may move the wires of
-# a neighbour of a changed net too, so the rerouted nets may reach twice the changed ones. No start cell moves.
+# The ECO's own targets, from the patch that flow/lib/eco_cones.py wrote and the change list of the route stage: two
+# nets are driven anew, 46 register inputs are connected to copies of their new cones, 64 gates are copied and one
+# hold buffer is added, 53 gates are left without load, and 180 nets change pins. The router may move the wires of a
+# neighbour of a changed net too, so the rerouted nets may reach twice the changed ones. No start cell moves.
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 65
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 53
 
 [[goal]]
 figure = "cells_moved"
@@ -163,4 +170,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 360

@@ -147,6 +147,10 @@ class Design:
         self.compiled = {}
         self.copies = {}
 
+    def rename(self, names):
+        self.instances = {names.get(name, name): entry for name, entry in self.instances.items()}
+        self.driver = {net: (names.get(name, name), pin) for net, (name, pin) in self.driver.items()}
+
     # Registers with the same cell, clock and next state hold the same value, so each set of such copies is one
     # input, named by its first member. Synthesis may read either copy of a duplicated register, and does so
     # differently in the two netlists.
@@ -154,11 +158,10 @@ class Design:
         for _ in range(8):
             sets = {}
             for name, (cell, connections) in self.instances.items():
-                if not cell.startswith("DFF"):
+                if not cell.startswith(("DFF", "SDF")):
                     continue
-                inputs = self.inputs_of(name)
-                key = (cell, tuple(sorted((pin, net if pin == "CLK" else self.digest(net))
-                                          for pin, net in inputs.items())))
+                inputs = self.function_inputs(name)
+                key = (cell, tuple(sorted((pin, self.digest(net)) for pin, net in inputs.items())))
                 sets.setdefault(key, []).append(name)
             copies = {}
             for members in sets.values():
@@ -228,6 +231,81 @@ class Design:
         cell, connections = self.instances[name]
         return {pin: net for pin, net in connections.items() if direction_of(self.directions, cell, pin) != "output"}
 
+    # A layout's scan flop acts as the plain flop of the synthesis in function mode, so its scan pins are left out.
+    def function_inputs(self, name):
+        inputs = self.inputs_of(name)
+        if self.instances[name][0].startswith("SDF"):
+            inputs = {pin: net for pin, net in inputs.items() if pin not in ("SI", "SE")}
+        return inputs
+
+    def loads(self):
+        if not hasattr(self, "load_map"):
+            self.load_map = {}
+            for name in self.instances:
+                for pin, net in self.inputs_of(name).items():
+                    self.load_map.setdefault(net, []).append((name, pin))
+        return self.load_map
+
+    # the register inputs and output ports that a net reaches through gates, and the nets on the way
+    def fanout(self, net):
+        nets = {net}
+        endpoints = set()
+        work = [net]
+        while work:
+            current = work.pop()
+            if self.ports.get(current) == "output":
+                endpoints.add(("port", current))
+            for name, pin in self.loads().get(current, []):
+                cell, connections = self.instances[name]
+                if is_sequential(cell):
+                    endpoints.add((name, pin))
+                    continue
+                for out_pin, out_net in connections.items():
+                    if direction_of(self.directions, cell, out_pin) == "output" and out_net not in nets:
+                        nets.add(out_net)
+                        work.append(out_net)
+        return nets, endpoints
+
+    # value of a net with one net of its cone forced, recomputing only the nets inside that net's fanout
+    def value_forced(self, net, forced, forced_value, fanout_nets, cache):
+        if net == forced:
+            return forced_value
+        if net not in fanout_nets:
+            return self.value(net)
+        if net in cache:
+            return cache[net]
+        name, pin = self.driver[net]
+        cell, connections = self.instances[name]
+        values = {input_pin: self.value_forced(input_net, forced, forced_value, fanout_nets, cache)
+                  for input_pin, input_net in self.inputs_of(name).items()}
+        key = (cell, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile(python_function(self.functions[key]), cell, "eval")
+        result = eval(self.compiled[key], {}, {"values": values})
+        if not isinstance(result, numpy.ndarray):
+            result = numpy.full(WORDS, ONES if result else 0, dtype=numpy.uint64)
+        cache[net] = result
+        return result
+
+    # nets in the gate fan-in of a net, to a depth, with their depth
+    def fanin(self, net, depth):
+        found = {}
+        work = [(net, 0)]
+        while work:
+            current, level = work.pop()
+            if current in found and found[current] <= level:
+                continue
+            found[current] = level
+            if level == depth or current not in self.driver:
+                continue
+            name, _ = self.driver[current]
+            if is_sequential(self.instances[name][0]):
+                continue
+            for input_net in self.inputs_of(name).values():
+                if not re.match(r"^1'[hb]", input_net):
+                    work.append((input_net, level + 1))
+        return found
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -236,6 +314,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--scan-out", default="")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -244,6 +323,37 @@ def main():
     print(f"eco_cones: reading {args.old} and {args.new}")
     old = Design(args.old, directions, functions)
     new = Design(args.new, directions, functions)
+
+    # Synthesis names a register after the kind of flop it infers, so one whose next state changes may come back as
+    # u_apb.record_drop$_SDFFCE_PP0P_ where it was u_apb.record_drop$_DFFE_PP_. Such a register keeps its old name
+    # when the name before the suffix, the cell and the clock are the same and the match is one to one.
+    def sequential_names(design):
+        return {name for name, (cell, _) in design.instances.items() if is_sequential(cell)}
+
+    def stem(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    # the clock by value, since a layout's clock reaches the flop through the tree's buffers
+    def clock_source(design, name):
+        return design.digest(design.instances[name][1]["CLK"])
+
+    # a layout may size a sequential cell or change its threshold voltage, and holds scan flops for plain ones
+    def same_kind(old_cell, new_cell):
+        def family(cell):
+            return re.sub(r"x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$", "", cell)
+        return family(old_cell) == family(new_cell) or (old_cell.startswith("SDF") and new_cell.startswith("DFF"))
+
+    old_only = sequential_names(old) - sequential_names(new)
+    new_only = sequential_names(new) - sequential_names(old)
+    renamed = {}
+    for name in sorted(old_only):
+        cell = old.instances[name][0]
+        matches = [other for other in new_only if stem(other) == stem(name) and same_kind(cell, new.instances[other][0])
+                   and clock_source(new, other) == clock_source(old, name)]
+        if len(matches) == 1 and sum(stem(other) == stem(name) for other in old_only) == 1:
+            renamed[matches[0]] = name
+            print(f"eco_cones: {matches[0]} is the old {name}, renamed by synthesis")
+    new.rename(renamed)
     for design, label in ((old, "old"), (new, "new")):
         print(f"eco_cones: {design.merge_copies()} registers of the {label} synthesis are copies of others")
     _, layout_instances = read_netlist(args.layout)
@@ -262,10 +372,11 @@ def main():
                          f"first {missing[0]}")
     changed = []
     for name in sorted(new_sequential & old_sequential):
-        if old.instances[name][0] != new.instances[name][0]:
+        old_cell, new_cell = old.instances[name][0], new.instances[name][0]
+        if not same_kind(old_cell, new_cell):
             raise SystemExit(f"eco_cones: FAIL {name} changes its cell, which this script does not patch")
-        old_inputs = old.inputs_of(name)
-        new_inputs = new.inputs_of(name)
+        old_inputs = old.function_inputs(name)
+        new_inputs = new.function_inputs(name)
         if set(old_inputs) != set(new_inputs):
             raise SystemExit(f"eco_cones: FAIL {name} has other pins connected")
         pins = sorted(pin for pin in new_inputs
@@ -273,8 +384,16 @@ def main():
         if pins:
             changed.append((name, pins))
     print(f"eco_cones: simulated {WORDS * 64} patterns over {len(new_sequential)} sequential cells")
+    # the scan outputs of a layout come from its chains, which the synthesis does not hold
+    scan_outputs = {port for port in new.ports if args.scan_out and re.sub(r"\[\d+\]$", "", port) == args.scan_out}
+    if scan_outputs and any(old.instances[name][0].startswith("SDF") for name in old_sequential):
+        print(f"eco_cones: {len(scan_outputs)} scan outputs left out of the comparison, as the layout's chains "
+              "drive them")
+    else:
+        scan_outputs = set()
     ports_changed = sorted(port for port, direction in new.ports.items()
-                           if direction == "output" and not numpy.array_equal(new.value(port), old.value(port)))
+                           if direction == "output" and port not in scan_outputs
+                           and not numpy.array_equal(new.value(port), old.value(port)))
     if ports_changed:
         raise SystemExit(f"eco_cones: FAIL output ports with new values: {' '.join(ports_changed)}")
     for name in added:
@@ -282,10 +401,75 @@ def main():
     for name, pins in changed:
         print(f"eco_cones: changed {name} at {' '.join(pins)}")
 
+    # A change of the load enable of many registers shows at the input of every one of them. Where forcing one old
+    # net to a new function makes every register input and output port that the net reaches equal to the new
+    # synthesis, that net is driven anew and the gates behind it stay, instead of a copy of each register's input
+    # cone.
+    changed_pins = {(name, pin) for name, pins in changed for pin in pins}
+
+    def endpoint_nets(endpoint):
+        name, pin = endpoint
+        if name == "port":
+            return pin, pin
+        return old.inputs_of(name)[pin], new.inputs_of(name)[pin]
+
+    fanouts = {}
+    redriven = []
+    covered = set()
+    for endpoint in sorted(changed_pins):
+        if endpoint in covered:
+            continue
+        old_input, new_input = endpoint_nets(endpoint)
+        target = new.value(new_input)
+        candidates = []
+        for net, level in old.fanin(old_input, 6).items():
+            driver = old.driver.get(net, ("",))[0]
+            if level == 0 or driver not in layout_instances or is_sequential(old.instances[driver][0]):
+                continue
+            if net not in fanouts:
+                fanouts[net] = old.fanout(net)
+            hits = fanouts[net][1] & changed_pins
+            if len(hits) >= 2:
+                candidates.append((-len(hits), level, net))
+        sources = sorted(new.fanin(new_input, 6).items(), key=lambda item: (item[1], item[0]))
+        found = None
+        for _, _, net in sorted(candidates):
+            fanout_nets, reached = fanouts[net]
+            reached = {(name, pin) for name, pin in reached if pin not in ("SI", "SE")}
+            for source, _ in sources:
+                for inverted in (False, True):
+                    forced_value = new.value(source) ^ ONES if inverted else new.value(source)
+                    cache = {}
+                    if not numpy.array_equal(old.value_forced(old_input, net, forced_value, fanout_nets, cache), target):
+                        continue
+                    if all(numpy.array_equal(old.value_forced(endpoint_nets(other)[0], net, forced_value, fanout_nets,
+                                                              cache), new.value(endpoint_nets(other)[1]))
+                           for other in reached):
+                        found = (net, source, inverted, reached & changed_pins)
+                        break
+                if found:
+                    break
+            if found:
+                break
+        if found:
+            net, source, inverted, hits = found
+            redriven.append((old.driver[net], source, inverted, net))
+            covered |= hits
+            print(f"eco_cones: {net} driven anew from {'not ' if inverted else ''}{source} of the new synthesis, "
+                  f"which sets {len(hits)} changed register inputs")
+    changed = [(name, [pin for pin in pins if (name, pin) not in covered]) for name, pins in changed]
+    changed = [(name, pins) for name, pins in changed if pins]
+    print(f"eco_cones: {len(changed)} registers left to connect to a copy of their input cone")
+
+    # nets whose value changes with a net driven anew are not reused
+    forced_fanout = set()
+    for _, _, _, net in redriven:
+        forced_fanout |= fanouts[net][0]
+
     # nets of the old synthesis by value, driven by a cell that the layout still holds
     reusable = {}
     for net, (name, pin) in old.driver.items():
-        if name in layout_instances and old.balanced(net):
+        if name in layout_instances and net not in forced_fanout and old.balanced(net):
             reusable.setdefault(old.digest(net), (name, pin))
 
     # copy the cones gate by gate
@@ -324,6 +508,15 @@ def main():
         references[net] = result
         return result
 
+    redrives = []
+    for driver, source, inverted, _ in redriven:
+        result = reference(source)
+        if inverted:
+            made_name = f"{args.prefix}{len(cells)}"
+            cells.append([made_name, "INVx1_ASAP7_75t_L", {"A": result}])
+            result = ("made", made_name, "Y")
+        redrives.append((("layout",) + driver, result))
+
     endpoints = []
     for name in added:
         for pin, net in sorted(new.inputs_of(name).items()):
@@ -360,12 +553,16 @@ def main():
         for made_name, cell, pins in cells:
             handle.write(f" \\\n  {tcl((made_name, cell, tuple((pin, pins[pin]) for pin in sorted(pins))))}")
         handle.write("]\n")
+        handle.write("set eco(redrive) [list")
+        for driver, ref in redrives:
+            handle.write(f" \\\n  {tcl((driver, ref))}")
+        handle.write("]\n")
         handle.write("set eco(endpoints) [list")
         for name, pin, ref in endpoints:
             handle.write(f" \\\n  {tcl((name, pin, ref))}")
         handle.write("]\n")
-    print(f"eco_cones: {len(added)} registers added, {len(changed)} changed, {len(cells)} gates copied, "
-          f"{len(endpoints)} inputs to connect; written to {args.out}")
+    print(f"eco_cones: {len(added)} registers added, {len(changed)} changed, {len(redrives)} nets driven anew, "
+          f"{len(cells)} gates copied, {len(endpoints)} inputs to connect; written to {args.out}")
 
 
 if __name__ == "__main__":

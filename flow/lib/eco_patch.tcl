@@ -169,8 +169,33 @@ proc flow_eco_apply {siblings} {
     flow_step "eco: $name joins the clock net [[[$inst findITerm CLK] getNet] getName] of [$sibling getName]"
   }
 
-  # connect the registers' new inputs, the changed ones from their old nets
+  # Drive each net of the patch's redrives from its new source: every load of the old net moves to the source's net,
+  # and the old driver, left without load, is swept with the other dead gates.
   set eco(old_nets) {}
+  if {![info exists eco(redrive)]} {
+    set eco(redrive) {}
+  }
+  foreach entry $eco(redrive) {
+    lassign $entry driver reference
+    lassign $driver kind name pin
+    set old_net [flow_eco_pin_net [flow_eco_inst $name] $pin]
+    set new_net [flow_eco_net $reference]
+    if {[llength [$old_net getBTerms]]} {
+      error "flow: net [$old_net getName] to be driven anew reaches a port"
+    }
+    set moved 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $new_net
+      incr moved
+    }
+    lappend eco(old_nets) $old_net
+    flow_eco_changed $new_net
+    flow_step "eco: [$old_net getName] driven anew, its $moved loads moved to [$new_net getName]"
+  }
+
+  # connect the registers' new inputs, the changed ones from their old nets
   foreach entry $eco(endpoints) {
     lassign $entry name pin reference
     if {$pin eq "CLK"} continue
@@ -186,18 +211,22 @@ proc flow_eco_apply {siblings} {
   foreach inst $eco_new {
     flow_eco_changed_cell $inst
   }
-  flow_step "eco: [llength $eco(added)] registers and [llength $eco(cells)] gates added, [llength $eco(old_nets)] register inputs moved"
+  flow_step "eco: [llength $eco(added)] registers and [llength $eco(cells)] gates added, [llength $eco(redrive)] nets driven anew, [llength $eco(endpoints)] register inputs moved"
   return $eco_new
 }
 
 # Remove the gates that drive nothing after the change, from the old nets on. Returns their names.
 proc flow_eco_sweep {nets} {
   global eco_changed_nets
+  set db_block [ord::get_db_block]
   set removed {}
-  set work $nets
+
+  # Work on names, since two dead gates can share an input net, which is then destroyed before its second visit.
+  set work [lmap net $nets {$net getName}]
   while {[llength $work]} {
-    set net [lindex $work 0]
+    set net [$db_block findNet [lindex $work 0]]
     set work [lrange $work 1 end]
+    if {$net eq "NULL"} continue
     if {[llength [$net getBTerms]]} continue
     set driver ""
     set loads 0
@@ -233,7 +262,7 @@ proc flow_eco_sweep {nets} {
     flow_eco_destroy_net $net
     foreach input $inputs {
       flow_eco_changed $input
-      lappend work $input
+      lappend work [$input getName]
     }
   }
   flow_step "eco: [llength $removed] gates drive nothing and are removed: [join $removed]"

@@ -65,6 +65,14 @@ if {$new_hold < $eco(hold_margin)} {
     }
   }
   repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+
+  # lift the guard, since the buffers' placement replaces fill cells
+  foreach inst [$db_block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$db_block getNets] {
+    $net setDoNotTouch 0
+  }
   set buffers {}
   foreach inst [$db_block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && $inst ni $new_cells} {
