@@ -832,9 +832,16 @@ later error (*Saltmarsh-VLSU interface*, section Registers).
      - A record with drop 0 and code 0 is not stored and does not set ``ERR_VALID``. It sets ``ERR_OVERRUN`` through
        its overrun bit, as every record does.
 
-No register is added or removed. The change is the next state of three registers (the overrun flag, and
-``err_valid`` and the record fields' load enable in the register block) and the load enable of the held data of the
-error handshake, so no chain changes and the clock tree gains no sink.
+No register is added or removed. The change is the next state of registers that already exist: the sender's overrun
+flag and request, the load enable of the 66 held data flops, and in the register block ``err_valid``, the load enable
+of the 65 stored record fields and the held bits that synthesis names ``record_*``. No chain changes and the clock tree
+gains no sink. The new paths are no longer than their neighbours: the enable of the held data gains the overrun flag
+beside the two events, and the register block's enable one OR of the drop bit and the code.
+
+In run eco2a the ECO drove two nets anew, the branch of the held data's load enable that feeds 23 flops and the
+register block's record enable that feeds 65, and connected 46 register inputs to copies of their new cones. It added
+64 gates and three buffers, which split the held data's new enable of 65 pins, and removed 51 gates that drove nothing
+after the change.
 
 Memories
 ========

@@ -11,7 +11,7 @@ odb = "build/vlsu_eco2/final.odb"
 gds = "build/vlsu_eco2/final.gds"
 
 # ECO 1's final database is the start. The change adds no register, so the clock tree and the scan chains stay as
-# they are. The 53 gates listed drive nothing after the change (the old load enables of the error record's held data
+# they are. The 51 gates listed drive nothing after the change (the old load enables of the error record's held data
 # and register fields, with their buffers, and the old input cones of the registers whose inputs were copied) and are
 # removed. Fill cells under the new cells give way to them, and no other cell moves.
 [frozen]
@@ -22,7 +22,7 @@ except = ["_64221_", "_64223_", "_64231_", "_64233_", "_64240_", "_64242_", "_64
   "_64290_", "_64292_", "_64296_", "_64298_", "_64300_", "_64305_", "_64309_", "_64315_", "_64323_", "_64331_",
   "_64333_", "_64335_", "_64337_", "_64339_", "_64343_", "_64344_", "_64345_", "_64346_", "_64347_", "_64348_",
   "_67049_", "_68307_", "_68309_", "_68812_", "_70925_", "_70926_", "_73217_", "_73218_", "_73219_", "_73307_",
-  "eco1_2", "hold8457", "input3023", "place1654"]
+  "eco1_2", "place1654"]
 reason = "gates left without load when the load enables of the error record's held data and register fields were driven anew and the changed registers' inputs were connected to copies of their new cones"
 
 # Supply feed points: every crossing of an M9 main strap with an M8 main strap of the same net, where the core's
@@ -153,16 +153,17 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.006
 
 # The ECO's own targets, from the patch that flow/lib/eco_cones.py wrote and the change list of the route stage: two
-# nets are driven anew, 46 register inputs are connected to copies of their new cones, 64 gates are copied and one
-# hold buffer is added, 53 gates are left without load, and 180 nets change pins. The router may move the wires of a
-# neighbour of a changed net too, so the rerouted nets may reach twice the changed ones. No start cell moves.
+# nets are driven anew, 46 register inputs are connected to copies of their new cones, 64 gates are copied and three
+# buffers split the 65-pin enable, 51 gates are left without load, and 182 nets change pins. The router may move the
+# wires of a neighbour of a changed net too, so the rerouted nets may reach twice the changed ones. No start cell
+# moves.
 [[goal]]
 figure = "cells_added"
-max = 65
+max = 67
 
 [[goal]]
 figure = "cells_removed"
-max = 53
+max = 51
 
 [[goal]]
 figure = "cells_moved"
@@ -170,4 +171,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 360
+max = 364

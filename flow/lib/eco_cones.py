@@ -472,6 +472,18 @@ def main():
         if name in layout_instances and net not in forced_fanout and old.balanced(net):
             reusable.setdefault(old.digest(net), (name, pin))
 
+    # A layout buffers its input ports, so a copied gate reads the port past its buffers, as the old gates do.
+    def port_reference(port):
+        current = port
+        while True:
+            loads = old.loads().get(current, [])
+            if len(loads) != 1 or not re.match(r"^(BUF|HB)", old.instances[loads[0][0]][0]):
+                break
+            name = loads[0][0]
+            current = next(net for pin, net in old.instances[name][1].items()
+                           if direction_of(old.directions, old.instances[name][0], pin) == "output")
+        return ("port", port) if current == port else ("layout",) + old.driver[current]
+
     # copy the cones gate by gate
     cells = []
     references = {}
@@ -482,7 +494,7 @@ def main():
         if re.match(r"^1'[hb]([01])$", net):
             result = ("tie", net[-1])
         elif new.ports.get(net) == "input":
-            result = ("port", net)
+            result = port_reference(net)
         elif new.driver[net][0] in added:
             result = ("added",) + new.driver[net]
         elif new.driver[net][0] in old_sequential:

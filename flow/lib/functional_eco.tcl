@@ -43,9 +43,10 @@ set new_setup [flow_eco_pin_slack $new_cells max]
 set new_hold [flow_eco_pin_slack $new_cells min]
 flow_step [format "eco: new cells' inputs estimated at setup %.1f ps, hold %.1f ps" $new_setup $new_hold]
 
-# Repair hold on the new cells only: every other cell and net is dont_touch, and the new buffers take fill spans
-# like the patch's cells.
-if {$new_hold < $eco(hold_margin)} {
+# Repair the new nets' slew and capacitance where the block asks for it, and hold on the new cells: every other cell
+# and net is dont_touch, and the new buffers take fill spans like the patch's cells.
+set repair_design [expr {[info exists eco(repair_design)] && $eco(repair_design)}]
+if {$repair_design || $new_hold < $eco(hold_margin)} {
   set new_nets {}
   foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
@@ -54,17 +55,24 @@ if {$new_hold < $eco(hold_margin)} {
       }
     }
   }
-  foreach inst [$db_block getInsts] {
-    if {$inst ni $new_cells} {
-      set_dont_touch [sta::find_instance [$inst getName]]
-    }
-  }
   foreach net [$db_block getNets] {
     if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![llength [$net getBTerms]]} {
       set_dont_touch [sta::find_net [$net getName]]
     }
   }
-  repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+
+  # The old cells stay free here, since a buffer inserted before the loads of a net driven anew reconnects their pins.
+  if {$repair_design} {
+    repair_design
+  }
+  foreach inst [$db_block getInsts] {
+    if {$inst ni $new_cells && [dict exists $start_cells [$inst getName]]} {
+      set_dont_touch [sta::find_instance [$inst getName]]
+    }
+  }
+  if {[flow_eco_pin_slack $new_cells min] < $eco(hold_margin)} {
+    repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+  }
 
   # lift the guard, since the buffers' placement replaces fill cells
   foreach inst [$db_block getInsts] {
@@ -86,7 +94,7 @@ if {$new_hold < $eco(hold_margin)} {
   }
   global_connect
   estimate_parasitics -placement
-  flow_step [format "eco: %d hold buffers, new cells' inputs estimated at setup %.1f ps, hold %.1f ps" \
+  flow_step [format "eco: %d buffers, new cells' inputs estimated at setup %.1f ps, hold %.1f ps" \
     [llength $buffers] [flow_eco_pin_slack $new_cells max] [flow_eco_pin_slack $new_cells min]]
 }
 

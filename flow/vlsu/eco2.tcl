@@ -11,3 +11,7 @@ set eco(pad_sites) 2
 # Repair hold on the new cells to the margins of release 1.2's hold mend, keeping the final 6 ps at FF.
 set eco(hold_margin) 12
 set eco(setup_margin) 5
+
+# The nets driven anew carry the loads of the enables they replace, up to 65 pins, from a copied gate of the
+# synthesis' size, so their slew and capacitance are repaired before the hold.
+set eco(repair_design) 1
