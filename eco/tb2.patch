@@ -1,7 +1,7 @@
 diff -ru a/tb/vlsu_ref_pkg.sv b/tb/vlsu_ref_pkg.sv
 --- a/tb/vlsu_ref_pkg.sv
 +++ b/tb/vlsu_ref_pkg.sv
-@@ -166,6 +166,159 @@
+@@ -166,6 +166,177 @@
      return {10'd0, slot, 1'b0, tag, 4'd0, store, drop, code};
    endfunction
  
@@ -28,6 +28,7 @@ diff -ru a/tb/vlsu_ref_pkg.sv b/tb/vlsu_ref_pkg.sv
 +    bit            valid_known = 1'b1;
 +    bit            overrun_known = 1'b1;
 +    bit            record_known = 1'b1;
++    bit            apb_reset_open = 1'b0;
 +    realtime       last_activity = -1.0e6;
 +    bit            stored_last = 1'b0;
 +    bit            stored_drop = 1'b0;
@@ -48,9 +49,21 @@ diff -ru a/tb/vlsu_ref_pkg.sv b/tb/vlsu_ref_pkg.sv
 +
 +    // take a retire error or a dropped response as seen at the ports
 +    function void error_event(error_record_t r, bit drop, longint cycle, realtime now);
++      bit quiet;
 +      check_pair(drop, cycle);
 +      events++;
++      quiet = settled(now);
 +      last_activity = now;
++
++      // An APB reset that met a record in transfer clears ERR_VALID, and an event before the crossing settles may then
++      // be lost behind an overrun-only record, which leaves ERR_VALID clear. Such an event leaves both flags and the
++      // record unknown.
++      if (apb_reset_open && !quiet) begin
++        lose_track();
++        stored_last = 1'b0;
++        return;
++      end
++      apb_reset_open = 1'b0;
 +
 +      // The first event after ERR_VALID was clear is stored. Every later one sets ERR_OVERRUN, whether its own record
 +      // finds ERR_VALID set or it is lost behind a record and sent on its own.
@@ -86,6 +99,8 @@ diff -ru a/tb/vlsu_ref_pkg.sv b/tb/vlsu_ref_pkg.sv
 +      clear_valid = strb[1] && data[8];
 +      clear_overrun = strb[1] && data[9];
 +      if (settled(start)) begin
++        if (clear_valid && clear_overrun)
++          apb_reset_open = 1'b0;
 +        if (clear_valid) begin
 +          valid = 1'b0;
 +          valid_known = 1'b1;
@@ -116,8 +131,11 @@ diff -ru a/tb/vlsu_ref_pkg.sv b/tb/vlsu_ref_pkg.sv
 +      if (!settled(now) || (asserted && core && errors_pending)) begin
 +        if (asserted)
 +          lose_track();
++        if (asserted && !core)
++          apb_reset_open = 1'b1;
 +        last_activity = now;
 +      end else if (asserted && !core) begin
++        apb_reset_open = 1'b0;
 +        valid = 1'b0;
 +        overrun = 1'b0;
 +        record = '0;
