@@ -7,12 +7,13 @@ on M4 and M5 at the die edge and its supply pins on M8 and M9. It runs at 800 MH
 100 MHz on ``apb_clk``. What is seen at the ports and registers is specified in *Saltmarsh-VLSU interface*, and the
 design in *Saltmarsh-VLSU specification*.
 
-The views come from run full8 (release 1.3): release 1.2, rebuilt from an empty folder identical to run full7, with
-ECO 1 made on its routed database, which adds bit 3 (``STORE``) to ``ERR_INFO`` and changes nothing at the ports
-(*Saltmarsh-VLSU interface*, section Registers). Run full8 passes the sign-off command in both modes at SS, TT and FF
-on both layouts, and every own check of the project, so the block is signed off. Each figure below is run full8's,
-on the ECO's layout, unless it names another run. Figures that rest on the typical-only model of the
-``fakeregfile_64x64`` macros are marked as estimates.
+The views come from run eco2a (release 1.4): release 1.2 and ECO 1 as run full9 built them from an empty folder, with
+ECO 2 made on ECO 1's routed database. ECO 1 adds bit 3 (``STORE``) to ``ERR_INFO``, and ECO 2 sets ``ERR_OVERRUN``
+for an error lost in the crossing without waiting for a later error (*Saltmarsh-VLSU interface*, section Registers).
+Neither changes the ports. Run eco2a passes the sign-off command in both modes at SS, TT and FF, and every own check
+of the project, so the block is signed off. Each figure below is run eco2a's, on ECO 2's layout, unless it names
+another run. Figures that rest on the typical-only model of the ``fakeregfile_64x64`` macros are marked as
+estimates.
 
 
 Hand-off views
@@ -50,7 +51,7 @@ their typical-only view, so every arc that passes a macro is an estimate.
 
 ``make views`` also times the ports of each model against flat timing of the routed netlist with its parasitics and
 fails where the two differ by more than 2 ps, and it reads the LEF back against the pin plan and, over the keep-out,
-against the wires of the DEF. On run full8 the largest difference over the 5,698 port figures of each corner is
+against the wires of the DEF. On run eco2a the largest difference over the 5,698 port figures of each corner is
 1.55 ps at SS, 1.45 ps at TT and 1.44 ps at FF, and every one of the 1,459 signal pins lies on its planned edge and
 layer. The comparison runs without derates and without driving cells.
 
@@ -65,7 +66,7 @@ the block (``-reference_pin``). No view has been read into a chip-level flow.
 Pins
 ====
 
-Pins are counted in the abstract of run full8. The order along each edge is given in *Saltmarsh-VLSU specification*,
+Pins are counted in the abstract of run eco2a. The order along each edge is given in *Saltmarsh-VLSU specification*,
 section Pins.
 
 .. list-table::
@@ -155,17 +156,17 @@ points, or the drop figure does not apply.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run full8, TT, 0.70 V)
+   * - Figure (run eco2a, TT, 0.70 V)
      - ``VDD``
      - ``VSS``
    * - static drop inside the block
-     - 1.46% (10.2 mV)
-     - 1.72% (12.1 mV)
+     - 1.44% (10.0 mV)
+     - 1.69% (11.8 mV)
    * - left for your grid within the specification's 3%
-     - 1.54% (10.8 mV)
-     - 1.28% (8.9 mV)
+     - 1.56% (11.0 mV)
+     - 1.31% (9.2 mV)
 
-The drop rests on 33.7 mW of workload power, 19.4 mW of it in the macros (their Liberty power plus 1.2 mW each), so
+The drop rests on 33.2 mW of workload power, 19.2 mW of it in the macros (their Liberty power plus 1.2 mW each), so
 both figures are estimates. The drops of your grid and of the block add, so the specification's 3% per rail is shared
 between them as the table shows.
 
@@ -179,10 +180,10 @@ registers, as sign-off measures it, so you balance your tree to that arrival. Th
 interface must see their clock when the block's registers do, which is your delay to the ``clk`` pin plus the mean
 below.
 
-The table was printed by ``scripts/integration_tables.sh`` on run full8 (the last two rows by
+The table was printed by ``scripts/integration_tables.sh`` on run eco2a (the last two rows by
 ``scripts/check_clock_skew.sh``). The shift mode gives the same means.
 
-.. list-table:: Insertion delay from the clock pin, ps (run full8, functional mode)
+.. list-table:: Insertion delay from the clock pin, ps (run eco2a, functional mode)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -196,24 +197,24 @@ The table was printed by ``scripts/integration_tables.sh`` on run full8 (the las
      - 190.6
    * - ``clk``, all 8,772 flops, least, mean and most (own check)
      - 312 / 332 / 355
-     - 233 / 251 / 270
-     - 190 / 206 / 225
+     - 233 / 251 / 271
+     - 190 / 206 / 226
    * - ``apb_clk``, mean that the budgets count from (sign-off)
-     - 108.8
-     - 80.3
-     - 64.5
+     - 107.9
+     - 79.7
+     - 64.1
    * - ``apb_clk``, all 125 flops, least, mean and most (own check)
-     - 115 / 118 / 122
-     - 84 / 87 / 90
-     - 67 / 70 / 73
+     - 114 / 117 / 121
+     - 84 / 86 / 90
+     - 67 / 69 / 72
    * - ``clk`` port registers, worst from the mean (own check, limit 30)
-     - -20.4
-     - -16.5
-     - +16.5
+     - -20.5
+     - -16.6
+     - +16.9
    * - macro clock lead on the earliest ``clk`` flop (own check, estimate)
-     - 105.7
+     - 105.8
      - 77.5
-     - 63.0
+     - 63.1
 
 The own check reads the late arrival with the 5% derate at every flop, so its figures run higher than sign-off's mean.
 The macro clock pins are fed from an earlier branch so that they lead the register leaves by at least 45 ps at FF, a
@@ -227,10 +228,10 @@ Port timing
 Each input must be valid at its pin no later than its input delay after the mean clock arrival and must not change
 before that arrival (minimum input delay 0). Each output is valid by the period less its output delay and holds until
 that arrival. The table gives the worst slack of each interface in the functional mode, setup at SS and hold at FF,
-as ``scripts/integration_tables.sh`` timed the routed netlist of run full8 with its parasitics, one corner at a time.
+as ``scripts/integration_tables.sh`` timed the routed netlist of run eco2a with its parasitics, one corner at a time.
 The scan ports are left out. None of these worst paths starts or ends at a macro.
 
-.. list-table:: Worst slack against the budgets, ps (run full8)
+.. list-table:: Worst slack against the budgets, ps (run eco2a)
    :header-rows: 1
    :widths: 28 12 15 15 15 15
 
@@ -243,58 +244,57 @@ The scan ports are left out. None of these worst paths starts or ends at a macro
    * - cache read request
      - 500
      - +117.4
-     - +19.6
-     - +455.8
-     - +55.5
+     - +18.7
+     - +455.7
+     - +56.4
    * - cache read response
      - 500
-     - +305.8
-     - +11.9
+     - +305.1
+     - +11.0
      -
      -
    * - cache write
      - 500
-     - +160.6
-     - +17.9
-     - +526.0
-     - +33.8
+     - +159.9
+     - +17.0
+     - +525.9
+     - +34.2
    * - dispatch
      - 560
      - +66.9
-     - +11.7
-     - +475.3
-     - +65.8
+     - +11.3
+     - +475.2
+     - +66.6
    * - completion
      - 560
      -
      -
-     - +400.8
-     - +69.0
+     - +400.0
+     - +69.9
    * - register-file write
      - 560
      -
      -
-     - +113.6
-     - +37.0
+     - +113.3
+     - +37.4
    * - register-file read
      - 560
-     - +385.5
-     - +11.4
-     - +442.3
-     - +49.0
+     - +384.9
+     - +11.0
+     - +442.2
+     - +49.9
    * - APB
      - 5,000
-     - +4,389.8
-     - +14.0
-     - +4,793.7
-     - +43.1
+     - +4,311.8
+     - +14.2
+     - +4,793.8
+     - +43.0
 
-The block's worst setup path at SS is internal, from ``u_ctrl.head[3]`` to ``st_issue_op[74]`` at +64.4 ps. The
-worst port path is the dispatch input ``disp_op[56]`` to the ``disp_sb_empty`` register at +66.9 ps, so dispatch
-must keep to its 560 ps budget with little to spare. ``dc_wreq_ready`` also drives the read enables of the store
-buffer macros, at +218.3 ps of setup at SS and +77.7 ps of hold at FF, and these two figures are estimates. The
-resets have no budget. Paths from ``rst_n`` are held within one ``clk`` period, and ``apb_rst_n`` is timed as an APB
-input at the clock edge.
+The block's worst setup path at SS is internal, from ``u_ctrl.head[3]`` to ``st_issue_op[74]`` at +63.6 ps. The worst
+port path is the dispatch input ``disp_op[56]`` to the ``disp_sb_empty`` register at +66.9 ps, so dispatch must keep to
+its 560 ps budget with little to spare. ``dc_wreq_ready`` also drives the read enables of the store buffer macros, at
++217.6 ps of setup at SS and +77.3 ps of hold at FF, and these two figures are estimates. The resets have no budget.
+Paths from ``rst_n`` are held within one ``clk`` period, and ``apb_rst_n`` is timed as an APB input at the clock edge.
 
 
 Hold inside the block
@@ -303,10 +303,10 @@ Hold inside the block
 Hold inside a block can read 4 to 6 ps worse in flat timing at the top than in the block alone, a range that has not
 been measured on this block. The flow keeps 6 ps of hold at FF on the final layout for that loss: its routed ECO
 repairs hold to 12 ps and reports the worst hold by endpoint class, and the final stage repairs hold to 12 ps once more
-on the ECO's extraction before fill. The block's least hold slack is +11.4 ps at FF, from the input
-``rf_rd0_data[24]`` to ``u_st.u_gather.g_set[1].g_pair[0].data[24]``, and +18.5 ps at TT and +25.4 ps at SS, from
-``scan_in[13]`` to ``u_ld.u_request.slot[1]``, the same in both modes. Time hold at FF flat with the netlist and ``vlsu_ff.spef``, not with the model alone. Flat timing
-of the block inside a chip has not been run.
+on the ECO's extraction before fill. The block's least hold slack is +11.0 ps at FF, from the input
+``rf_rd0_data[24]`` to ``u_st.u_gather.g_set[1].g_pair[0].data[24]``, and +17.3 ps at TT and +23.9 ps at SS, from
+``scan_in[13]`` to ``u_ld.u_request.slot[1]``, the same in both modes. Time hold at FF flat with the netlist and
+``vlsu_ff.spef``, not with the model alone. Flat timing of the block inside a chip has not been run.
 
 
 Resets
@@ -323,10 +323,9 @@ Scan
 ====
 
 The block has 16 scan chains on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 14 run on ``clk`` and chain 15 on
-``apb_clk``. In run full8, after ECO 1, chain 12 holds 587 flops, chains 0 to 11 and 13 hold 585, chain 14 holds 578 and chain 15
-holds 123, against a limit of
-600, and the project's shift simulation on the routed netlist shifts a pattern through all 16. Each flop inverts the
-shifted data once, because the scan flop has only an inverted output.
+``apb_clk``. In run eco2a, after both ECOs, chain 12 holds 587 flops, chains 0 to 11 and 13 hold 585, chain 14 holds 578
+and chain 15 holds 123, against a limit of 600, and the project's shift simulation on the routed netlist shifts a
+pattern through all 16. Each flop inverts the shifted data once, because the scan flop has only an inverted output.
 
 .. list-table::
    :header-rows: 1

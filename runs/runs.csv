@@ -66,3 +66,6 @@ full6,rtl 92a6e39 flow 5c36002,final,16,63.7,0.0,3.5,0,0,7553.3,48763,SIGNOFF PA
 full7,rtl 92a6e39 flow 1e208fa,final,16,63.7,0.0,11.4,0,0,7563.2,48899,stages to the ECO are full6's; hold mend of 136 cells before fill in three tries (DRT-1231 twice); SIGNOFF PASS with --record (28 passed)
 full8,rtl 92a6e39 flow 7d290eb,final,16,63.7,0.0,11.4,0,0,7563.2,48899,release 1.2 from an empty folder; final DEF identical to full7's; hold mend in three tries (DRT-1231 twice); SIGNOFF PASS with --record (28 passed)
 full8,eco1 on release 1.2 flow 01596d3,eco1_final,16,64.4,0.0,11.4,0,0,7565.0,48909,ECO 1: 12 cells added 2 removed 0 moved 60 nets rerouted; one route try; SIGNOFF PASS with --record (29 passed); every own check passes
+full9,rtl 92a6e39 flow 2c294e1,final,16,63.7,0.0,11.4,0,0,7563.2,48899,one make signoff from an empty folder in 3 h 10 min on 12 threads; hold mend in three tries (DRT-1231 twice); SIGNOFF PASS with --record (28 passed); every own check passes
+full9,eco1 on release 1.2 flow 2c294e1,eco1_final,16,64.4,0.0,11.4,0,0,7565.0,48909,same make invocation; ECO 1 identical in figures to full8; SIGNOFF PASS (29 passed); every own check passes
+eco2a,eco2 on full9's eco1 flow 2e408de,eco2_final,16,63.6,0.0,11.0,0,0,7566.9,48925,ECO 2: 2 nets driven anew; 67 cells added 51 removed 0 moved 246 nets rerouted; SIGNOFF PASS with --record (30 passed); every own check passes
