@@ -50,5 +50,6 @@ What the release run could not judge
 The limits that the command printed for the earlier releases hold here too (black-box macros with typical-only views,
 no antenna rules or LVS deck, ``equiv`` and ``rtl`` at ``scan_en`` 0, crossings by structure, glitch-free power,
 static IR, one set of RC rules), and ``mutants`` left one survivor of 30 (a stuck reset term of a store buffer bank's
-write enable). ``drc`` read 40 of the die's 200 windows, and no run of the DRC check alone with another seed was made
-on this layout.
+write enable). ``drc`` read 40 of the die's 200 windows. Four runs of the DRC check alone with seeds 2, 10, 12 and 13
+on this layout all pass and bring the windows read to 124 of 200, seven of the nine that hold new cells among them
+(run record of eco2a).

@@ -145,4 +145,16 @@ Not checked
   list of nets driven anew added), and ECO 1 sets no ``eco(repair_design)``, but that rebuild was not run.
 * 40 held-data inputs sit on enable branches that the search for nets to drive anew did not take, and were copied
   instead. The layout is proved equal to the RTL; it is only larger than it needs to be.
-* ``drc`` read the default draw of 40 windows of 200; no other seed was run on this layout.
+* ``drc`` reads 40 of the die's 200 windows a run. Runs of the DRC check alone on this layout, each in
+  ``build/drc/eco2-seedN`` (``--only drc --seed N``, 3 threads, about 15 minutes, four side by side), all pass, and
+  bring the windows read to 124 of 200. Seven of the nine windows that hold new cells were read; windows (0, 6) and
+  (2, 5), with one new gate each, were not.
+
+  .. code-block:: text
+
+     drc_windows: build/signoff/vlsu-eco2: 40 windows, 40 not read before, 40 of 200 read so far
+     drc_windows: build/drc/eco2-seed2: 40 windows, 32 not read before, 72 of 200 read so far
+     drc_windows: build/drc/eco2-seed10: 40 windows, 20 not read before, 92 of 200 read so far
+     drc_windows: build/drc/eco2-seed12: 40 windows, 21 not read before, 113 of 200 read so far
+     drc_windows: build/drc/eco2-seed13: 40 windows, 11 not read before, 124 of 200 read so far
+     drc_windows: 124 of 200 windows read, 76 unread

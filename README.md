@@ -51,7 +51,7 @@ differ. Figures that rest on the typical-only SRAM model are estimates.
 | Correlation | 200 worst paths within 5% | 0 over, worst +3.86%, mean +0.07%, sd 1.35% | own script |
 | Stage margins | no endpoint meeting its margin fails | release 1.2 (run full9): none fails; not judged on the ECOs, which rerun no stage | own script |
 | Timing models | port timing within 2 ps of flat timing | worst 1.55 ps (SS), 1.45 (TT), 1.44 (FF) | make eco2-views |
-| DRC, LVS, routing | clean | clean on the 40 of 200 windows that the run read; LVS clean; no router marker | signoff |
+| DRC, LVS, routing | clean | clean on every window read: 124 of 200 on ECO 2's layout (the run and seeds 2, 10, 12, 13), 7 of the 9 that hold new cells among them; LVS clean; no router marker | signoff, drc by seed |
 | Power | on the workload | 33.2 mW at TT (estimate) | signoff power |
 
 ## Test command
@@ -116,8 +116,8 @@ Open (details in the run records of full9 and eco2a and the release records):
   take, so it added more gates than the change needs (proved equal by `equiv`);
 - stage margins of release 1.2's flow, which the ECOs do not reopen: the tree's worst near-critical loss (62.5 ps) is
   7.5 ps over its margin of 55 ps, and the placement's (140.6 ps) 0.6 ps over 140 ps; no endpoint fails;
-- DRC: the sign-off deck reads 40 of 200 windows a run; ECO 2's layout has only the run's default draw read, ECO 1's
-  132 windows and release 1.2's 163;
+- DRC: the sign-off deck reads 40 of 200 windows a run; ECO 2's layout has 124 windows read and 76 unread, among them
+  windows (0, 6) and (2, 5), which hold one new gate each; ECO 1's layout has 132 read and release 1.2's 163;
 - release 1.2's final stage needs three tries, since its hold mend's buffers took the access points of two
   neighbouring pins (DRT-1231);
 - the interface's rules on dispatch capacity, the store distance, a response in its request's cycle, the first write
